@@ -1,0 +1,150 @@
+=============
+Design review
+=============
+
+The architecture was reviewed before any design work by reviewers who had no part in it and read
+only the requirements and the architecture description. Each finding below comes with a case that
+fails, and the architecture was fixed for each one. Rows R14 to R17 come from a second reading of
+the fixed architecture. The fixes are written into the specification.
+
+Severity is serious when the engine would give a wrong result or lose a transfer without a sign,
+moderate when a target or a later stage would be missed, and minor for a budget error with no effect
+on the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The solve used only the left block of D. For the scalar case ``[a b] = [-0.01 0.025]`` the
+       exact Gamma is ``b (e^a - 1) / a = 0.02488``, but the solve gave 0.01241, and squaring kept
+       the error. Every recomputed topology applied its sources at half weight.
+     - serious
+     - The lower rows of D and N are ``[0 | I]``, so the solve is ``Da X = [Va + Ua | 2 Ub]``. The
+       block addends of U and of a square are stated in the specification, section Recompute.
+     - model tests ``test_r1_scalar`` and ``test_pade_16x8``, bench run ``test=recompute`` (refilled
+       slot against the model, bit for bit)
+   * - R2
+     - A small norm gave a negative scale. A buck converter at h = 250 ns has a scaled norm near
+       0.035, so no squaring ran, nothing wrote the slot, and it went live holding the evicted
+       pattern's matrices.
+     - serious
+     - ``s = max(0, ceil(log2 bound))``, ``s = 0`` for a zero matrix. With ``s = 0`` the last pivot
+       writes the cache, and the slot goes live only after every write.
+     - bench run ``test=recompute`` (``s = 0`` small norm, zero matrix, ``s = 6``)
+   * - R3
+     - An exponent-only bound can be twice the norm. A column of 33.0 and 1.0 (norm 34) was bounded
+       by 66 and rejected, although six squarings suffice.
+     - moderate
+     - The bound uses the exponent and three mantissa bits, at most 12.5% high. Every norm up to 56
+       is accepted.
+     - model test ``test_norm_bound``, bench run ``test=rejects`` (norms 34 and 56 accepted, 65
+       rejected)
+   * - R4
+     - At 5 lanes one lane still has four rows and 96 issue cycles against a bound of 97, and 16
+       cache macros do not divide by 3 or 5.
+     - moderate
+     - 4 lanes is the only supported count. 3 or 5 lanes would need a new schedule and its own
+       review, and only if the cells per lane point that way.
+     - runs/ first synthesis record (cells per lane)
+   * - R5
+     - A fill had no tag. After a core reset between a miss for P and its fill, the next miss Q took
+       P's beats and slot Q went live with the matrix of P.
+     - serious
+     - A header beat carries the fill's pattern. A fill is kept only for the outstanding request
+       and with the right length, and any other fill is consumed and counted.
+     - bench run ``test=fills`` (stale fill after a core reset, unsolicited fill, early and late
+       ``fill_last``)
+   * - R6
+     - Gated flops missed the synchronous reset. The directory's gate closed from the second reset
+       edge, so valid bits, keys and the pending flag left reset unknown, and a set pending flag
+       blocked every miss.
+     - serious
+     - The registered reset is ORed into every clock gate's enable.
+     - four-state Icarus reset run, bench run ``test=resets`` (core reset alone with the directory
+       idle)
+   * - R7
+     - A port completed a handshake at the reset edge. With ``rst_n`` falling just before edge n,
+       ``step_ready`` was still high, the front end retired step S at edge n, the step register was
+       reset and S never returned.
+     - serious
+     - The reset synchronizer registers assertion as well as release, and every valid and ready
+       output is gated by it. ``ahb_hreadyout`` is high in reset.
+     - bench run ``test=resets`` (each reset in every cycle of a transfer on each link)
+   * - R8
+     - A single reject latch let two out-of-range patterns P and Q, requested in turn, hold the
+       refill path so that pattern R was never served.
+     - moderate
+     - A rejected pattern stays in the directory as REJECTED, aged by LRU, and never requests again.
+       ``CLEAR_REJECTED`` frees them.
+     - bench run ``test=rejects`` (two out-of-range patterns and a valid third)
+   * - R9
+     - The ECO could not swap every banned cell one for one. AOI33, OAI222, A2O1A1I and others exist
+       only at xp33.
+     - moderate
+     - The ECO maps by function. It swaps sizes where it can and rebuilds the rest from AO or OA
+       cells with an inverter, or from NAND and NOR gates, after counting them.
+     - ECO banned-instance check, ECO sign-off run
+   * - R10
+     - 1.1 ns of logic per FMA stage did not fit. ``1,100 x 1.05 + 38 + 100 = 1,293 ps`` against
+       1,250, the four-deep loop cannot take a fifth stage, and the kit update adds about 30 ps.
+     - serious
+     - 1.0 ns of logic per stage, 30 ps kept for the kit update, and the FMA loop must meet with
+       positive slack at placement.
+     - runs/ placed trial record (worst FMA paths at SS), ECO timing on the raised capacitance
+   * - R11
+     - A mirrored pair with its channel is 39.44 um, so a 40 um east block left 0.56 um for the
+       sequencer, while a 40 um west strip sat at about 16% density.
+     - moderate
+     - West strip 28 um, east block 52 um with a 12 um logic column, 14 um left for gaps in the
+       cache rows, 2 um halos.
+     - floorplan check in CI, runs/ placement record (density map)
+   * - R12
+     - The SRAM clock advance was given for one corner. The typical-only macro keeps its 55 ps
+       derated hold at FF while a 60 ps advance at SS shrinks to about 30 ps, so flops next to the
+       macros missed hold by about 7 ps on some 1,600 input pins.
+     - moderate
+     - The advance is at least 70 ps at FF (about 140 ps at SS), and the flop-to-SRAM setup budget
+       is stated to match.
+     - runs/ clock tree record (skew and insertion at the SRAM pins), sign-off hold at FF
+   * - R13
+     - The top block of ``M W`` is ``[A Wa | A Wb + c1 B]``, and ``c1 B`` needed 128 multiply-adds
+       that the budget left out.
+     - minor
+     - W commutes with M, so ``U = W M = [Wa A | Wa B]`` takes 6,144 multiply-adds and only Wa.
+       The total is 72,256 multiply-adds in 18,064 cycles.
+     - model test ``test_operation_count``, bench run ``test=workload`` (``recompute_cycles``)
+   * - R14
+     - A fill that matched the outstanding request but had the wrong length was dropped with the
+       slot left in REFILL. No refill could start again until a core reset.
+     - serious
+     - A matching fill of the wrong length ends the refill and frees the slot, and is counted as
+       discarded. A later step raises a new miss.
+     - bench run ``test=fills`` (early and missing ``fill_last`` on a matching fill), formal model
+       ``directory_messages``
+   * - R15
+     - An AHB write in the first cycle after ``hresetn`` was released met a slave still in reset. Its
+       address phase was not captured, the write was lost, and the master saw OKAY.
+     - serious
+     - The address phase is captured in registers without reset, and ``ahb_hreadyout`` stays low in
+       the data phase until the slave is out of reset. The access is then served.
+     - bench run ``test=resets`` (an access in the first cycle after each reset)
+   * - R16
+     - A core reset during an AHB read cleared the crossing's read data register before the slave
+       sampled it, so the read returned cleared data with OKAY.
+     - serious
+     - The crossing payload and read data registers have no reset and change only when a handshake
+       loads them. An access that the reset interrupts ends with ERROR.
+     - bench run ``test=resets`` (core reset in each cycle of an AHB read)
+   * - R17
+     - The workload run could meet the 40,000-cycle bound with idle lanes, because its steps during
+       the recompute were stale and left every lane cycle to the sequencer.
+     - moderate
+     - Every step during the measured recompute hits a live slot and is computed. The run switches
+       to the new pattern only after a poll of the slot's state over AHB reads LIVE.
+     - bench run ``test=workload``

@@ -1,0 +1,1028 @@
+=========================
+eie_engine specification
+=========================
+
+The engine advances one switched RLC network per step in FP32::
+
+   x' = Phi x + Gamma u
+
+with up to 16 states and 8 sources. Phi and Gamma are the exact discretization of the network for
+its present switch pattern. They are computed on chip from the step-scaled augmented matrix that
+the netlist unit sends, and are kept in a matrix cache keyed by the 16-bit switch pattern. Four
+shared FP32 multiply-add lanes do both jobs. The step always has the lanes first, and the recompute
+of a missing topology runs in the lane cycles that the step leaves idle.
+
+The design is one flat level, ``eie_engine``, on ASAP7 at 800 MHz. We estimate 50,000 placed cells
+and 22 SRAM macros (``fakeram_256x64``). Ports, link protocols and the register map are given in the
+interface document. This document gives the function, the algorithms and the physical plan.
+
+
+Data flow
+=========
+
+A step arrives on the west edge with its switch pattern and eight sources. The directory looks the
+pattern up. On a hit the step reads the slot's rows of [Phi | Gamma] from the cache macros behind
+each lane, the state and source vector is broadcast to all lanes, and the four lanes accumulate the
+16 new states, which leave on the west edge in four beats and replace the held states.
+
+On a miss the directory picks a victim slot, marks it as refilling and sends the pattern to the
+netlist unit on the north edge. The netlist unit answers with a fill that carries the step-scaled
+augmented matrix. The recompute sequencer turns it into Phi and Gamma in the scratch memories, using
+the lanes whenever the step does not, and writes the result into the refilling slot of the cache.
+
+Configuration, status and cache preload go through an AHB-Lite slave on the south edge, which runs
+on its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``eie_step``
+     - step acceptance, lookup request, array schedule, state beats
+   * - ``eie_directory``
+     - 21 slots keyed by pattern, LRU, miss request, refill and preload slot states
+   * - ``eie_cache``
+     - 16 cache macros, address map, arbitration of step reads, refill writes and AHB accesses
+   * - ``eie_lane`` (4 copies)
+     - one ``eie_fma``, operand selection, four-entry accumulator context
+   * - ``eie_fma``
+     - FP32 fused multiply-add, four stages, result fed back to the addend
+   * - ``eie_sequencer``
+     - fill reception, norm bound, Pade, Gauss-Jordan solve, squaring, refill writes
+   * - ``eie_scratch``
+     - six scratch macros holding up to eight working matrices
+   * - ``eie_regfile``
+     - 16 states and 8 sources
+   * - ``eie_ahb``
+     - AHB-Lite slave, register map, crossing into the core clock
+   * - wrappers
+     - ``eie_sram``, ``eie_clock_gate``, ``eie_sync``, ``eie_reset_sync``
+
+The lane count is set by the parameter ``LANES``. The requirements accept 3 to 5 lanes, but only 4
+is supported. At 4 lanes each lane owns four state rows, which fills its four-deep accumulate loop,
+and the 16 cache macros divide evenly. At 5 lanes one lane still keeps four rows and 96 issue
+cycles against a total bound of 97, and at 3 lanes the rows and the macros no longer divide. A
+different lane count would need a new schedule and its own design review.
+
+
+Step
+====
+
+Arithmetic
+----------
+
+The vector is ``v = [x0 .. x15, u0 .. u7]`` and ``P = [Phi | Gamma]`` is the 16 x 24 matrix of the
+slot. Each new state is accumulated in this order, and the model and the RTL agree bit for bit::
+
+   acc = +0
+   for k = 0 .. 23:
+       acc = fma(P[r][k], v[k], acc)
+   x'[r] = acc
+
+Lane ``l`` (0 to 3) owns rows ``l``, ``l+4``, ``l+8`` and ``l+12``. Row slot ``s`` of a lane is row
+``l+4s``. In issue cycle ``t`` (0 to 95) all lanes work on element ``k = t / 4`` and row slot
+``s = t % 4``, so all lanes use the same ``v[k]``. The vector therefore goes out on one 32-bit
+broadcast bus, and each accumulation returns to the adder four cycles after it left.
+
+The sources of a step are written into the register file when the step is accepted, whether the step
+is computed or stale. New states are written as their row slot completes, which is after the last
+read of the old states.
+
+Schedule
+--------
+
+Cycle 0 is the clock edge at which the step is accepted. The schedule assumes ``state_ready`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Action
+   * - 0
+     - step accepted and registered, sources written
+   * - 1 to 5
+     - directory compare (result in cycle 2), cache address, SRAM read, operand registers, broadcast
+   * - 6 to 101
+     - 96 issue cycles
+   * - 102 to 105
+     - drain, row slot ``s`` of all lanes completes in cycle ``102 + s``
+   * - 103 to 106
+     - beat ``s`` carries states ``4s`` to ``4s+3``
+
+The last beat leaves in cycle 106. The requirement is 96 array cycles plus 20, or 116 cycles, so 10
+cycles remain for retiming registers. One step is in flight at a time. ``step_ready`` is low from
+the accepting edge until the edge at which the last beat is transferred, so a new step can be
+accepted one cycle after the last beat at the earliest.
+
+The step takes the lanes in issue cycles 6 to 101 only. ``step_lane_hold`` is high in cycles 1 to
+101, so that a sequencer issue decided up to five cycles ahead cannot land in the step's window.
+The sequencer can use the other 104 cycles of a 200-cycle period. Cycles 1 to 5 that a shorter
+sequencer issue path leaves unused come out of the recompute margin.
+
+Stale steps
+-----------
+
+A step whose pattern is not in a LIVE slot is stale. It is not computed. Its four beats carry the
+held states unchanged, with ``state_stale`` high on each of them, and it is counted in
+``STALE_COUNT``. A stale step can also start a refill, as described under Directory. A stale step
+meets the same latency bound as a computed one, but the cycles of its beats are not fixed.
+
+
+Directory
+=========
+
+Slots
+-----
+
+The directory holds 21 entries, one per cache slot. Each entry has a 16-bit key and one of the
+states below. The state codes are those read in the ``SLOT`` registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 75
+
+   * - State
+     - Code
+     - Meaning
+   * - FREE
+     - 0
+     - holds nothing, key has no meaning
+   * - LIVE
+     - 1
+     - Phi and Gamma for the key are in the cache, steps with the key are computed
+   * - REFILL
+     - 2
+     - waiting for a fill or being recomputed, at most one entry
+   * - PRELOAD
+     - 3
+     - being written over AHB, at most one entry
+   * - REJECTED
+     - 4
+     - the key's matrix could not be computed, its steps stay stale and raise no request
+
+A key is held by at most one entry that is not FREE, so a lookup finds at most one match. With one
+REFILL and one PRELOAD entry, 19 entries remain for LIVE and REJECTED keys, and 20 when no preload
+is open.
+
+Replacement
+-----------
+
+A new REFILL or PRELOAD entry takes a FREE entry if one exists, the lowest index first. Otherwise it
+takes the least recently used entry among the LIVE and REJECTED ones (true LRU). An entry becomes
+most recently used when it is touched:
+
+- a step hits it in state LIVE or REJECTED,
+- it goes from REFILL to LIVE or to REJECTED,
+- a preload commit makes it LIVE.
+
+Entries enter LIVE or REJECTED only through a touch, so the LRU order after a reset does not decide
+a victim. When two touches fall in the same cycle their order is free.
+
+A slot that a step is reading is never evicted. The lookup compares in cycle 1 and registers its
+result, with the touch, in cycle 2. The directory orders a victim choice that overlaps those cycles
+after the lookup: either the lookup sees the slot's new state and the step is stale, or the slot is
+touched before the victim is chosen. Until the step ends at most two other entries can be touched
+(one refill outcome and one preload commit), so the slot stays among the three most recently used
+of at least 19 candidates, and a FREE entry would be taken before it anyway.
+
+Lookup and miss rule
+--------------------
+
+The lookup result decides what a step does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Key found in state
+     - Step outcome
+   * - LIVE
+     - computed, entry touched
+   * - REJECTED
+     - stale, entry touched, no request
+   * - REFILL or PRELOAD
+     - stale, no request
+   * - not found
+     - stale. If no REFILL entry exists and ``MISS_ENABLE`` is 1, the victim becomes REFILL with the
+       step's pattern as key and a miss request is raised. Otherwise nothing is recorded.
+
+Only one miss request is outstanding at a time. ``miss_valid`` is high with ``miss_pattern`` by the
+cycle in which the stale step's last beat is transferred, and holds until ``miss_ready``. The
+handshake is counted in ``MISS_COUNT``. Clearing ``MISS_ENABLE`` affects only later misses and
+withdraws no request. A REFILL entry whose fill never comes stays REFILL and blocks all other misses
+until a core reset.
+
+Fill acceptance
+---------------
+
+A fill is a header beat with its pattern in bits 15:0, then 192 data beats. ``fill_ready`` is high
+whenever the core is out of reset, so the engine never stalls a fill. A fill is a
+candidate when all of these hold at its header beat:
+
+- its pattern equals the key of the REFILL entry,
+- the miss request for that entry has been accepted by the netlist unit,
+- no fill has been kept for that entry yet.
+
+A candidate whose ``fill_last`` comes on beat 193 (data beat 191) is kept and goes to the recompute.
+A candidate of any other length ends the refill. Its ``fill_last`` came early, or was missing on
+beat 193 and the fill runs on to its own ``fill_last``. The REFILL entry becomes FREE, and the fill
+is counted in ``FILL_DISCARD_COUNT``. The slot is FREE at the latest in the cycle after the fill's
+last beat, and a later step with the same pattern raises a new miss.
+
+A fill that is not a candidate is consumed, counted in ``FILL_DISCARD_COUNT`` and changes nothing.
+This covers unsolicited fills, fills left over from before a core reset, a second fill for a slot
+that already has one, and a fill that arrives before its miss handshake. A fill left over from before
+a core reset that happens to match a new request for the same pattern is kept, which is harmless
+because its matrix belongs to that pattern.
+
+Refill outcome
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Outcome
+     - New state
+     - Also
+   * - recompute complete, all cache writes done
+     - LIVE
+     - touched
+   * - matrix rejected (``s`` above 6 or a value not finite)
+     - REJECTED
+     - touched, ``REJECT_COUNT`` counts it, ``LAST_SCALE`` reads 7
+   * - candidate fill of the wrong length
+     - FREE
+     - ``FILL_DISCARD_COUNT`` counts it
+
+A rejected matrix is detected by the end of its fill, so the entry becomes REJECTED right after the
+fill's last beat. ``CLEAR_REJECTED`` makes all REJECTED entries FREE and leaves the other entries
+alone. A core reset makes all entries FREE, withdraws any miss request and forgets any refill.
+
+Preload
+-------
+
+Software can supply a slot itself. A write to ``PRELOAD_PATTERN`` opens a preload. The victim,
+chosen as above, becomes PRELOAD with the written key. The open is refused with an AHB ERROR if a
+preload is already open or the key is held by any entry in state LIVE, REFILL, PRELOAD or REJECTED.
+To replace a rejected key, software clears the rejected entries first. While open, the slot is
+written through ``WINDOW``, and a write to ``PRELOAD_COMMIT`` makes it LIVE and touches it.
+
+Protocol checking
+-----------------
+
+The directory, refill and preload protocol is model-checked in Murphi before ``eie_directory`` is
+written, with ``make model``. Two models cover it:
+
+- ``directory_messages`` holds the directory, the netlist unit, the sequencer and the AHB master as
+  message exchanges. A message that a state does not expect is an error.
+- ``directory_pipeline`` holds the step's lookup in cycle 2 and the directory's later writes, cycle
+  by cycle, with the stalls that this document states and no others.
+
+Both run at the smallest size at which requests collide. They check that no key is held twice,
+that a slot goes LIVE only with a matrix computed from its own key's fill, that a slot being read is
+not written, and that no request waits forever while the fill partner keeps answering.
+
+.. note::
+
+   The results of both models, what each one leaves out and the decisions they forced are to be
+   entered here from the model runs (``make model``).
+
+
+Recompute
+=========
+
+Fill format
+-----------
+
+The fill carries the top 16 rows of the step-scaled augmented matrix::
+
+   M = h [[A, B],
+          [0, 0]]
+
+as 384 FP32 values in row order. Value index ``i = 24 r + c`` holds row ``r`` (0 to 15) and column
+``c`` (0 to 23), with columns 0 to 15 from ``hA`` and columns 16 to 23 from ``hB``. Data beat ``j``
+carries value ``2j`` in bits 31:0 and value ``2j+1`` in bits 63:32. The same index is used for each
+working matrix and for the ``WINDOW`` registers.
+
+Structure
+---------
+
+The lower rows of ``M`` are zero, so each power ``M^k`` with ``k >= 1`` keeps that form, and a
+product needs only a 16 x 16 block times a 16 x 24 block, which is 6,144 multiply-adds. We write a
+top block as ``[Xa | Xb]``. The matrices V and X also carry I in their lower right block. That term is
+supplied through the addend at no cost, so a square is ``[Xa Xa | Xa Xb + Xb]``. W commutes with M,
+so ``U = W M = [Wa A | Wa B]`` needs only the left block of W.
+
+The lower rows of ``D = V - U`` and ``N = V + U`` are ``[0 | I]``, so the top block of
+``D^-1 N`` is::
+
+   Da^-1 [Na | Nb - Db] = Da^-1 [Va + Ua | 2 Ub]
+
+The solve runs on ``Da`` with these 24 right-hand columns. With the scaled norm at most 1, the sum of
+the coefficients ``c1`` to ``c6`` is 0.630, so D is diagonally dominant by columns and Gauss-Jordan
+elimination needs no pivoting.
+
+Operation order
+---------------
+
+``fma(a, b, c)`` is ``a * b + c`` with one rounding, as defined under Numerics. The steps below are
+the reference. The model and the RTL perform these operations with the same operands and the same
+accumulation order, and agree bit for bit. Matrices are 16 x 24 top blocks unless stated.
+
+1. Norm bound, while the fill arrives. For each value with biased exponent ``E`` and top three
+   mantissa bits ``m3``, a term is formed:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 35 65
+
+      * - Exponent
+        - Term
+      * - ``E = 255``
+        - reject, value not finite
+      * - ``E >= 134``
+        - reject, magnitude at least 128
+      * - ``E = 0``
+        - 0
+      * - ``1 <= E < 103``
+        - 1
+      * - otherwise
+        - ``(9 + m3) << (E - 103)``
+
+   The terms are summed per column over the 16 rows, in unsigned integers of at least 39 bits.
+   ``B`` is the largest of the 24 column sums, and ``s`` is the smallest ``s >= 0`` with
+   ``B <= 2^(27+s)``. If ``s`` is above 6 the matrix is rejected. A zero matrix gives ``s = 0``.
+
+   The term is the value's magnitude rounded up on three mantissa bits, in units of ``2^-27``, so
+   the bound is at most 12.5% above the true 1-norm. A matrix with a norm up to 56 is always accepted,
+   and one above 64 is always rejected. Values below ``2^-24`` count as one unit, which can leave
+   the bound up to ``2^-20`` below the true norm. That only matters for a norm within ``2^-20`` of
+   a power of two, where it may choose one squaring fewer, and we accept it. The ``E >= 134`` reject
+   keeps the sum width bounded. Such a value would fail the norm test anyway.
+
+2. Scale. For all 384 values, ``M[i] = fma(Mraw[i], 2^-s, +0)``. This pass always runs, also for
+   ``s = 0``.
+
+3. Powers. A product ``P = X Y`` uses the left block of X::
+
+      acc = addend
+      for k = 0 .. 15:
+          acc = fma(X[r][k], Y[k][c], acc)
+      P[r][c] = acc
+
+   with addend +0 for ``M2 = M M``, ``M4 = M2 M2`` and ``M6 = M4 M2``, each over ``c = 0 .. 23``.
+
+4. Pade sums, with the coefficients below::
+
+      V[r][c]  for c = 0 .. 23:
+          acc = (c == r) ? c0 : +0
+          acc = fma(c2, M2[r][c], acc)
+          acc = fma(c4, M4[r][c], acc)
+          acc = fma(c6, M6[r][c], acc)
+
+      Wa[r][c] for c = 0 .. 15:
+          acc = (c == r) ? c1 : +0
+          acc = fma(c3, M2[r][c], acc)
+          acc = fma(c5, M4[r][c], acc)
+
+5. Odd part. ``U = Wa M`` by the product rule of step 3 with ``X = Wa``, addend +0, over
+   ``c = 0 .. 23``.
+
+6. Augmented system G, 16 x 40::
+
+      G[r][c]      = fma(-1.0, U[r][c],    V[r][c])     c = 0 .. 15   (Da)
+      G[r][16 + c] = fma( 1.0, U[r][c],    V[r][c])     c = 0 .. 15   (Na)
+      G[r][32 + j] = fma( 2.0, U[r][16+j], +0)          j = 0 .. 7    (2 Ub)
+
+7. Gauss-Jordan, pivots ``p = 0 .. 15`` in order::
+
+      d  = G[p][p]
+      y0 = seed(d)
+      e  = fma(-d, y0, 1.0)
+      y1 = fma(y0, e, y0)
+      e  = fma(-d, y1, 1.0)
+      y  = fma(y1, e, y1)
+
+      for c = p+1 .. 39:                      row scale
+          G[p][c] = fma(G[p][c], y, +0)
+
+      for r != p, c = p+1 .. 39:              eliminate
+          G[r][c] = fma(-G[r][p], G[p][c], G[r][c])
+
+   The elimination uses the scaled pivot row and the value of ``G[r][p]`` before this pivot's
+   elimination. Columns up to ``p`` are not updated or read again. After the last pivot,
+   ``X[r][c] = G[r][16 + c]`` for ``c = 0 .. 23``.
+
+8. Squaring, ``s`` times, ``X <- [Xa Xa | Xa Xb + Xb]``::
+
+      acc = (c < 16) ? +0 : X[r][c]
+      for k = 0 .. 15:
+          acc = fma(X[r][k], X[k][c], acc)
+      X'[r][c] = acc
+
+   Then ``Phi = Xa`` and ``Gamma = Xb``.
+
+The last squaring writes each lane's rows straight into the lane's cache macros in the REFILL slot.
+When ``s`` is 0, the row scaling and elimination of the last pivot do so instead. The slot becomes
+LIVE only after all writes are complete. A zero matrix gives ``X = I`` exactly, so Phi is I and Gamma
+is zero.
+
+Pade coefficients
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Coefficient
+     - Value
+     - FP32
+   * - c0
+     - 1
+     - ``0x3f800000``
+   * - c1
+     - 1/2
+     - ``0x3f000000``
+   * - c2
+     - 5/44
+     - ``0x3de8ba2f``
+   * - c3
+     - 1/66
+     - ``0x3c783e10``
+   * - c4
+     - 1/792
+     - ``0x3aa57eb5``
+   * - c5
+     - 1/15840
+     - ``0x3884655e``
+   * - c6
+     - 1/665280
+     - ``0x35c9bf09``
+
+Each pattern is the value rounded to nearest even. The constants -1.0, 1.0 and 2.0 of steps 6 and 7
+are ``0xbf800000``, ``0x3f800000`` and ``0x40000000``, and ``2^-s`` has biased exponent ``127 - s``
+and a zero mantissa.
+
+Reciprocal seed
+---------------
+
+For a pivot ``d`` with sign ``sgn``, biased exponent ``E`` in 1 to 252 and mantissa ``m``, the index
+``i`` is the top six bits of ``m``. The seed has the sign of ``d``, biased exponent ``253 - E`` and
+mantissa ``f[i] << 15``, where::
+
+   f[i] = round(256 * (2 / (1 + (2i + 1) / 128) - 1))
+
+rounded half up (no entry is a tie). A pivot with ``E = 0``, ``E >= 253`` or a non-finite value gets
+the canonical NaN as its seed, and the result then holds NaN. The table, for ``i = 0 .. 63``::
+
+   252 244 237 229 222 215 209 202 196 190 184 178 172 167 161 156
+   151 146 141 136 132 127 123 118 114 110 106 102  98  94  91  87
+    84  80  77  73  70  67  64  61  58  55  52  49  46  43  41  38
+    35  33  30  28  25  23  21  18  16  14  11   9   7   5   3   1
+
+The seed is within about 0.4% of ``1/d``, and the two Newton steps bring the error below FP32
+rounding.
+
+Cycle budget
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Phase
+     - Multiply-adds
+     - Cycles at 4 lanes
+   * - scale pass
+     - 384
+     - 96
+   * - M2, M4, M6 (3 x 6,144)
+     - 18,432
+     - 4,608
+   * - V (384 x 3) and Wa (256 x 2)
+     - 1,664
+     - 416
+   * - U
+     - 6,144
+     - 1,536
+   * - G (256 + 256 + 128)
+     - 640
+     - 160
+   * - Gauss-Jordan, 16 pivots
+     - 8,128
+     - 2,032
+   * - six squarings (6 x 6,144)
+     - 36,864
+     - 9,216
+   * - total
+     - 72,256
+     - 18,064
+
+Pivot ``p`` costs 4 multiply-adds for its reciprocal and ``16 (39 - p)`` for row scaling and
+elimination, which sums to ``64 + 16 x 504 = 8,128`` over the 16 pivots.
+
+With one step per 200 cycles the step uses 96 issue cycles, so the lanes are idle for 104 cycles of
+each period, or 20,800 cycles in 40,000. The recompute must use 18,064 of them, 87%. That leaves
+2,736 cycles, about 13 per step period, for preemption, phase barriers, the serial reciprocal chain
+of each pivot and macro conflicts. To stay inside that margin:
+
+- a step preempts the recompute without draining it, because each lane keeps its four partial sums
+  in the accumulator context,
+- product loops stream without bubbles,
+- each pivot's reciprocal chain starts as soon as its diagonal value is final and overlaps the rest
+  of the previous pivot's elimination.
+
+Recompute time counts from the fill's last beat to the first step that hits the new slot. It must
+be within 40,000 cycles for six squarings with steps arriving every 200 cycles.
+
+
+Numerics
+========
+
+Each multiply-add is ``fma(a, b, c) = round(a * b + c)`` in IEEE 754 binary32 with one rounding, to
+nearest even, with these exceptions:
+
+- an input with exponent field 0 (zero or subnormal) is taken as a zero of its own sign,
+- the exact result is rounded to 24 bits with an unbounded exponent, and if the magnitude of that is
+  below ``2^-126`` the result is a zero with the sign of the exact result,
+- an exact zero result is +0, except that a product and an addend that are both negative zeros
+  give -0,
+- overflow gives an infinity of the result's sign, and arithmetic on infinities follows IEEE 754,
+- a NaN input, infinity times zero, or a sum of opposite infinities gives the canonical quiet NaN
+  ``0x7fc00000``.
+
+The FMA has four pipeline stages. A result issued in cycle ``t`` can be the addend of an issue in
+cycle ``t + 4``.
+
+Accuracy
+--------
+
+The reference model also computes ``expm`` of the augmented matrix in float64. For each case the
+error is the largest element difference between the FP32 ``[Phi | Gamma]`` and the float64 result,
+divided by the larger of 1 and the largest element of the float64 result. The cases are the scalar
+and 16 x 8 cases of the model tests, with scales ``s = 0`` to 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Bound
+   * - error of ``[Phi | Gamma]`` against float64 ``expm``
+     - **pending: from the reference model's measurement**
+
+The bound is set from the measurement with margin, and the model tests and the bench hold the FP32
+results to it.
+
+
+Memories
+========
+
+All 22 macros are ``fakeram_256x64``: 256 words of 64 bits, one read-write port, 16.72 x 42.0 um,
+all signal pins on the left edge on M4, obstruction on M1 to M4. The Liberty view is typical only,
+with 218 ps clock to output and 50 ps setup and hold. Sign-off derates it by 10%, and timing
+figures that use it are estimates.
+
+SRAM wrapper
+------------
+
+``eie_sram`` presents an address in cycle ``t``, which the macro samples at the edge ending ``t``,
+and gives registered read data in cycle ``t + 2``. The kit model drives X on ``rd_out`` after a
+cycle with ``ce_in`` low, so the wrapper captures ``rd_out`` only in the cycle after a read and holds
+it otherwise. Nothing else uses ``rd_out``. The kit's behavioural model ORs write data into the old
+word, so our simulations use a plain-write model of the macro, and sign-off uses the kit's models.
+
+Cache
+-----
+
+Lane ``l`` owns macros ``4l`` to ``4l+3`` and stores rows ``l``, ``l+4``, ``l+8`` and ``l+12`` of
+``[Phi | Gamma]`` for each slot, 96 values or 48 words per slot. Word ``w = 2k + h`` (column ``k``
+from 0 to 23, ``h`` 0 or 1) holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Value
+   * - 31:0
+     - ``P[l + 8h][k]`` (row slot ``2h``)
+   * - 63:32
+     - ``P[l + 8h + 4][k]`` (row slot ``2h + 1``)
+
+Word ``w`` of slot ``n`` (0 to 20) is at address ``12 n + w / 4`` of macro ``4l + w % 4``. The 21
+slots use addresses 0 to 251, and 252 to 255 are unused. So value index ``i = 24 r + c`` of slot ``n``
+is in macro ``4 (r % 4) + (2c + h) % 4`` at address ``12 n + (2c + h) / 4``, with ``h = (r / 4) / 2``,
+in the low half when ``(r / 4)`` is even and in the high half otherwise.
+
+A step reads one word every second cycle per lane, word ``w`` in cycle ``2 + 2w``, so each macro is
+read once in eight cycles. At each macro the step read has priority over a refill write, and a
+refill write over an AHB access. A step read is never refused. The three requesters use different
+slots (LIVE, REFILL and PRELOAD), so the priority changes only when a write lands, never what a
+read returns. An AHB write of one 32-bit value is a read-modify-write of its 64-bit word.
+
+Scratch
+-------
+
+A working matrix is a 16 x 24 block, 384 values or 192 words, so eight of them fill the six macros
+(1,536 words). Each matrix is striped so that the operand reads and the result writes of a product
+never need the same macro in one cycle. The G system of step 6 is 16 x 40 and takes the space of
+two matrices.
+
+.. note::
+
+   The scratch word map is fixed by ``eie_scratch`` and is to be entered here when that unit is
+   written.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 3:2 rectangle at 54% utilization, counting cells, tap cells and macros over the
+core area. The macros take ``22 x 16.72 x 42.0 = 15,449 um2``. With an estimate of 7,500 um2 of
+cells after scan insertion and repair, the core needs::
+
+   (7,500 + 15,449) / 0.54 = 42,498 um2
+   width  = sqrt(1.5 x 42,498) = 252.5 um
+   height = width / 1.5        = 168.3 um
+
+We plan with a core of 252 x 168 um (42,336 um2, 54.2%). The outline is fixed at RTL freeze from
+the measured cell area by the same rule. The macro rows and the east block keep their sizes, a change
+of width goes to the west strip and the gaps in the cache rows, and a change of height goes to the
+centre band.
+
+Regions
+-------
+
+Coordinates are in um from the lower left corner of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Region
+     - Extent
+     - Contents
+   * - west strip
+     - x 0 to 28, full height
+     - step and state port registers, ``eie_step``, ``eie_directory``, ``eie_regfile``, and
+       ``eie_ahb`` at the south end
+   * - north cache row
+     - x 28 to 200, y 126 to 168
+     - eight cache macros of lanes 0 and 1
+   * - south cache row
+     - x 28 to 200, y 0 to 42
+     - eight cache macros of lanes 2 and 3
+   * - centre band
+     - x 28 to 200, y 42 to 126
+     - lanes 0 and 1 in the north half, lanes 2 and 3 in the south half, each next to its macros
+   * - east logic column
+     - x 200 to 212, full height
+     - ``eie_sequencer`` and scratch control
+   * - east macros
+     - x 212 to 252, y 0 to 126
+     - six scratch macros, two columns of three
+   * - fill area
+     - x 212 to 252, y 126 to 168
+     - fill receiver and norm bound, under the fill pins
+
+The cache macros stand upright in mirrored pairs. The left macro of a pair is mirrored (``MY``) and
+the right one is not, so the pins of both face one shared channel of 6 um. A pair is
+``2 x 16.72 + 6 = 39.44 um`` wide. Across a cache row this leaves::
+
+   252 - 28 - 4 x 39.44 - 52 = 14.24 um
+
+for the five gaps between pairs and at the row ends, about 2.85 um each. The rows sit flush with the
+north and south core edges. Each macro keeps a 2 um halo, so the band between the rows is
+``168 - 2 x 42 - 2 x 2 = 80 um`` tall for standard cells.
+
+The east macros form one mirrored pair of columns with a 6 um channel, 39.44 um wide, flush with the
+east and south edges. The logic column of 12 um between them and the band keeps about 10 um for
+cells after the halos. Stacked, the three macros take 126 um, which leaves the fill area at the top
+of the east block.
+
+Each cache channel carries the 278 signal pins of its pair (64 read data, 64 write data, 8 address,
+write enable, chip enable and clock per macro). In 6 um the vertical layers give 166 M3 tracks, 125
+M5 tracks and 62 unreserved M7 tracks, 353 in all, and wires can also leave over the macros on M5 to
+M7. The channels are kept free of standard cells.
+
+Pins
+----
+
+Signal pins are placed on M4 on the west edge and on M5 on the north and south edges, at the
+ASAP7 pitch of 48 nm on both layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 10 38
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - west
+     - step link (274), state link (132)
+     - 406
+     - in bit order over the full height, step link in the south half, state link in the north half,
+       one pin in about 8 tracks
+   * - north
+     - fill link (67), miss link (18)
+     - 85
+     - over the east block, x 200 to 252, about 0.6 um apart
+   * - north
+     - ``clk``, ``rst_n``
+     - 2
+     - at the centre of the edge, near the root of the clock tree
+   * - south
+     - AHB-Lite with ``hclk`` and ``hresetn``
+     - 97
+     - under the west strip, x 0 to 28
+   * - south
+     - scan (66)
+     - 66
+     - under the east block, x 200 to 252
+
+The block has 656 signal pins. The supply pins are the M9 straps.
+
+Routing layers
+--------------
+
+Signals use M1 to M7. A third of the M7 tracks, spread evenly over the whole block, are reserved for
+top-level routes between engines. With the 64 nm M7 pitch, the 252 um width has 3,937 tracks, of
+which every third one (1,312) is blocked for the block's router and left open in the abstract.
+M8 and M9 carry only power. The buses that must cross macros use M5 to M7.
+
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1, M2
+     - horizontal
+     - rails on each standard cell row
+   * - M5
+     - vertical
+     - straps over the logic, dropping to the macros' M4 supply pins where they cross a macro
+   * - M6
+     - horizontal
+     - straps over the logic
+   * - M7
+     - vertical
+     - narrow straps on unreserved tracks only
+   * - M8
+     - horizontal
+     - mesh
+   * - M9
+     - vertical
+     - mesh, whose straps are the block's supply pins
+
+The static drop must stay within 3% of the supply on each rail at the typical corner, which is
+21 mV at 0.7 V. The analysis adds 2.5 mW for each SRAM, 55 mW for the 22. The cell power is taken
+from the workload run's activity. Until that exists we assume about 45 mW for the logic (an
+estimate), so each rail carries about 140 mA and the grid from the M9 pins to the farthest cell may
+have about 0.15 ohm. The 3% is this level's share, and the chip's drop to the M9 pins adds to it.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Drives
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - the datapath, the directory, all memories and the core side of the AHB crossing
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - the AHB slave only
+
+The two clocks are asynchronous. Setup uncertainty is 38 ps on ``clk`` and 75 ps on ``hclk``, and
+hold uncertainty is 8 ps on both. Paths between the domains go only through ``eie_sync`` or through
+payload registers that are held stable while a handshake toggle crosses, and they are bounded by a
+maximum delay of 1.25 ns instead of being timed as synchronous paths.
+
+The ``clk`` tree is rooted at its pin in the middle of the north edge and balanced over the whole
+core. The ``hclk`` tree serves only the AHB slave at the south end of the west strip.
+
+One AHB access crosses at a time. The slave loads the address, direction and write data into
+registers and toggles a request, which reaches the core through a two-flop synchronizer. The core
+performs the access, loads the read data and response into registers and toggles an acknowledge
+back. Payload, read data and response registers have no reset and change only when a new handshake
+loads them.
+
+Clock gates
+-----------
+
+Clock gates use the kit's ICG through ``eie_clock_gate``, one per lane and one per unit. The test
+enable is ``scan_en``. The registered reset of the domain is ORed into each gate's enable, so gated
+flops are clocked throughout reset and take the synchronous reset.
+
+SRAM clock advance
+------------------
+
+The clock tree delivers the SRAM clock pins ahead of the register sinks, by at least 70 ps at FF,
+which is about 140 ps at SS. The macro model is typical only, so its 50 ps input hold, 55 ps after
+derating, applies unchanged at FF while the advance shrinks with the tree's delay. At FF the 70 ps
+advance covers that hold and the 8 ps uncertainty without hold buffers on the roughly 1,600 SRAM
+input pins. At SS a flop-to-SRAM path then has::
+
+   1,250 - 140 - 55 - 38 = 1,017 ps
+
+before clock to output and OCV, which is ample for paths that start next to the macro. The read side
+is registered in the wrapper next to the macro. These figures rest on the typical-only macro model
+and are estimates.
+
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``hresetn`` the AHB domain. Both are active low and
+asynchronous at the pins. ``eie_reset_sync`` registers each one through two flops, for assertion as
+well as release, and its output ``rst`` is the synchronous, active-high reset of all flops in the
+domain that need one. ASAP7 has no scan flop with an asynchronous reset, which is why the resets are
+synchronous. Datapath pipeline registers, SRAM data and the crossing payload and read data
+registers have no reset.
+
+Each domain also receives a two-flop synchronized copy of the other domain's ``rst``. Each valid and
+ready output is gated by its domain's registered ``rst``, so no port completes a handshake at an edge
+at which the logic behind it takes the reset. ``ahb_hreadyout`` is high in reset. In ``scan_mode``
+the synchronizer output follows the reset pin directly.
+
+Core reset alone
+----------------
+
+- The directory is all FREE, states and sources are +0, counters are 0, ``CONTROL`` and
+  ``WINDOW_SLOT`` return to their reset values and the sequencer is idle.
+- A step in flight is dropped. The step partner sees ``step_ready`` low during reset and no further
+  beats of that step.
+- A miss request is withdrawn (``miss_valid`` low), and a fill in progress is dropped with
+  ``fill_ready`` low during reset.
+- While the AHB slave sees the core in reset, every access except to ``ID`` ends with ERROR. An
+  access already crossing when the reset hits ends with OKAY and data read before the reset, or with
+  ERROR. The interface document gives the rules.
+- Cache and scratch contents are kept but unreachable, because all slots are FREE.
+
+AHB reset alone
+---------------
+
+- The AHB slave's state is cleared and an access in flight is dropped. The bus is in reset, so the
+  master sees no response.
+- A core-side request left by that access is completed and its acknowledge is ignored, so a write
+  that had reached the core may or may not take effect.
+- The core keeps running. Steps, refills, registers and counters are untouched.
+
+Minimum lengths
+---------------
+
+Each reset must be held low for at least 16 ``hclk`` periods (40 ns) in functional mode, with both
+clocks running. Before it
+ends, the reset must have reached the other domain through its synchronized copy, and that domain
+must have cleared its half of the crossing handshake, or a stale toggle would look like a new request
+or acknowledge. The longest chain, with each synchronizer taking an asynchronous arrival plus two
+edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - ``rst_n``
+     - ``hresetn``
+   * - own synchronizer asserts ``rst``
+     - 3.75 ns
+     - 7.5 ns
+   * - the other domain's copy asserts
+     - 7.5 ns
+     - 3.75 ns
+   * - the other domain clears its half of the handshake
+     - 2.5 ns
+     - 1.25 ns
+   * - the cleared toggle settles in the first domain's synchronizer
+     - 3.75 ns
+     - 7.5 ns
+   * - total
+     - 17.5 ns
+     - 20 ns
+
+40 ns covers both with a factor of two. A flop takes the synchronous reset at the first edge with
+``rst`` high, and a gated flop one edge later, so the pipelines need no more. The release order of
+the two resets is free, and both may be asserted together. A core-side request left over from an AHB
+reset can still be completing after ``hresetn`` is released (a ``STATE`` access held behind a step,
+for example). The first new access then waits for it.
+
+Scan
+====
+
+The design has full scan. Chains hold at most 600 flops and stay within one clock domain, so no
+lockup latch is needed. There are 32 chains: 31 on ``clk`` and one, chain 31, on ``hclk``. The flow
+swaps and stitches the flops by location. The RTL carries only the ports and ties ``scan_out`` low.
+ASAP7's scan flop has only a QN output, so the chains invert, and a chain's output is its input
+inverted once per flop.
+
+The ``clk`` chains are balanced to the core flop count divided by 31. 31 chains of 600 give room for
+18,600 core flops, well above our estimate. The hclk domain holds a few hundred flops.
+
+Reset synchronizers are bypassed by ``scan_mode``, and no chain ends on the first stage of a
+synchronizer. ``scan_en`` is also the test enable of all clock gates. In shift mode both clocks run
+at 10 ns with ``scan_en`` and ``scan_mode`` high, and the tester budget is 4 ns on all ports.
+
+
+Timing budget
+=============
+
+Timing is closed at SS, 0.63 V and 100 C with 5% OCV, and hold also at FF. Cells are LVT first, RVT
+allowed and SLVT on at most 28% of cells. Flops and clock buffers are LVT.
+
+A ``clk`` stage has::
+
+   (1,250 - 38 - 100) / 1.05 = 1,059 ps
+
+of logic delay after the setup uncertainty, about 100 ps of scan flop clock to output and setup, and
+OCV. We keep 30 ps of that for the wire capacitance rise of the kit update, so each stage is
+budgeted at 1.0 ns of logic. The FMA is split into four such stages:
+
+1. Booth encoding, partial product tree and addend alignment.
+2. Addend merge, carry-propagate add and leading-zero anticipation.
+3. Normalizing shift and rounding.
+4. Exponent, special values and the result register that feeds back.
+
+The FMA loop cannot take a fifth stage, so it must meet with positive slack already at placement.
+Other long paths are fixed in the RTL until placed timing at SS, with scan flops, clock gates, OCV
+and uncertainty, is within 5% of the period.
+
+The port budgets leave ``1,250 - 600 - 38 = 612 ps`` from a step input pin to its register, and
+less than that on the other links, so the port registers sit next to their pins. The AHB side has
+``2,500 - 1,100 - 75 = 1,325 ps``.
+
+
+Performance figures
+===================
+
+The testbench's sustained workload run prints three figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``step_period``
+     - cycles between accepted steps in the run
+     - at most 200
+   * - ``step_latency``
+     - cycles from the accepting edge of a computed step to the edge of its last beat, with
+       ``state_ready`` high
+     - at most 116
+   * - ``recompute_cycles``
+     - cycles from the edge of a kept fill's last beat to the accepting edge of the first step that
+       hits the new slot, with six squarings
+     - at most 40,000
+
+During the measured recompute each step must hit a LIVE slot and be computed, so the lanes are
+really busy. The run polls the slot's state over AHB and switches the step pattern to the new one at
+the first step after the poll reads LIVE. The figure therefore includes the poll and up to one step
+period.
+
+
+Kit-update ECO
+==============
+
+After sign-off a build-time script derives the updated kit from the installed one. It bans every AOI
+and OAI cell of size xp33, including ``A2O1A1Ixp33`` and ``O2A1O1Ixp33``, and ``ICGx1``, in all three
+Vt flavours, and raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7.
+
+The ECO is a script on the signed-off database. The frozen RTL and scripts stay as they are, so make
+still rebuilds that database. The ECO first counts the banned instances on the signed-off netlist and
+maps each one by function:
+
+- where a legal cell of the same function exists it is a size swap (``AOI21xp33`` to ``AOI21xp5``,
+  ``ICGx1`` to ``ICGx2``),
+- functions that exist only at xp33 (``AOI33``, ``OAI222``, ``A2O1A1I`` and others) are rebuilt from
+  an AO or OA cell with an inverter, or from NAND and NOR gates, in free sites nearby.
+
+It then repairs timing on the new capacitance and reroutes incrementally. An RTL or test change
+that the ECO needs is a patch in ``eco/``, which make applies to a copy. The outline, the macro
+placement and the pins stay unchanged. The ECO has its own sign-off configuration with the same
+limits, the updated Liberty and extraction rules, and a frozen start, and it must leave no banned
+instance.
