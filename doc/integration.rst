@@ -100,10 +100,13 @@ Reset sequencing
 
 ``rst_n`` resets the core and ``hresetn`` the AHB slave. Each must be held low for at least 40 ns
 (16 ``hclk`` periods) while both clocks run. They may be asserted alone or together and released in
-either order. The core's links can transfer three ``clk`` cycles after ``rst_n`` rises, and accesses
-to core registers stop getting ERROR within 5 ``hclk`` cycles after it. A reset of one domain
-alone leaves the other domain running. The interface document, section Resets, says what each link
-partner sees.
+either order, and a reset of one domain alone leaves the other domain running. The AHB master must
+drive IDLE while ``hresetn`` is low. A transfer that it starts right after the release is held with
+wait states until the slave has left its own reset, and is then served.
+
+The core's links can transfer within 3 ``clk`` cycles after ``rst_n`` rises. Accesses to core
+registers get ERROR while the core is in reset and are served again from 5 ``hclk`` cycles after
+``rst_n`` rises. The interface document, section Resets, says what each link partner sees.
 
 
 Scan
@@ -187,3 +190,6 @@ Limits of the views
   ``shift`` SDC.
 - The cell area behind the outline is the figure measured at RTL freeze. The outline does not change
   after it.
+
+The instance names of the SRAM macros and the clock gates are listed in the specification, section
+Floorplan.

@@ -3,203 +3,54 @@ eie_engine interface
 =====================
 
 The engine has four valid/ready links on the core clock ``clk``, an AHB-Lite slave on its own clock
-``hclk``, and scan ports. This document gives what is seen at the ports and registers. The values a
-step or a recompute produces are those of the reference model, which follows the specification,
-sections Step, Recompute and Numerics.
+``hclk``, and scan ports. This document gives what is seen at the ports and registers. The values
+that a step or a recompute produces are those of the reference model, which follows the
+specification, sections Step, Recompute and Numerics.
 
 
 Ports
 =====
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 7 7 8 60
-
-   * - Name
-     - Dir
-     - Width
-     - Clock
-     - Meaning
-   * - ``clk``
-     - in
-     - 1
-     -
-     - core clock, 1.25 ns
-   * - ``rst_n``
-     - in
-     - 1
-     - async
-     - core reset, active low
-   * - ``hclk``
-     - in
-     - 1
-     -
-     - AHB clock, 2.5 ns, asynchronous to ``clk``
-   * - ``hresetn``
-     - in
-     - 1
-     - async
-     - AHB reset, active low
-   * - ``step_valid``
-     - in
-     - 1
-     - clk
-     - step offered
-   * - ``step_ready``
-     - out
-     - 1
-     - clk
-     - step can be accepted
-   * - ``step_data``
-     - in
-     - 272
-     - clk
-     - switch pattern and eight FP32 sources
-   * - ``state_valid``
-     - out
-     - 1
-     - clk
-     - state beat offered
-   * - ``state_ready``
-     - in
-     - 1
-     - clk
-     - state beat can be taken
-   * - ``state_data``
-     - out
-     - 128
-     - clk
-     - four FP32 states
-   * - ``state_last``
-     - out
-     - 1
-     - clk
-     - high on beat 3
-   * - ``state_stale``
-     - out
-     - 1
-     - clk
-     - high on all four beats of a stale step
-   * - ``fill_valid``
-     - in
-     - 1
-     - clk
-     - fill beat offered
-   * - ``fill_ready``
-     - out
-     - 1
-     - clk
-     - high whenever the core is out of reset
-   * - ``fill_data``
-     - in
-     - 64
-     - clk
-     - header or two FP32 values
-   * - ``fill_last``
-     - in
-     - 1
-     - clk
-     - last beat of a fill
-   * - ``miss_valid``
-     - out
-     - 1
-     - clk
-     - miss request offered
-   * - ``miss_ready``
-     - in
-     - 1
-     - clk
-     - miss request taken
-   * - ``miss_pattern``
-     - out
-     - 16
-     - clk
-     - pattern to be filled
-   * - ``ahb_hsel``
-     - in
-     - 1
-     - hclk
-     - slave select
-   * - ``ahb_haddr``
-     - in
-     - 13
-     - hclk
-     - byte address
-   * - ``ahb_htrans``
-     - in
-     - 2
-     - hclk
-     - transfer type
-   * - ``ahb_hwrite``
-     - in
-     - 1
-     - hclk
-     - 1 for a write
-   * - ``ahb_hsize``
-     - in
-     - 3
-     - hclk
-     - transfer size, only ``3'b010`` is legal
-   * - ``ahb_hburst``
-     - in
-     - 3
-     - hclk
-     - not used
-   * - ``ahb_hprot``
-     - in
-     - 4
-     - hclk
-     - not used
-   * - ``ahb_hmastlock``
-     - in
-     - 1
-     - hclk
-     - not used
-   * - ``ahb_hwdata``
-     - in
-     - 32
-     - hclk
-     - write data
-   * - ``ahb_hready``
-     - in
-     - 1
-     - hclk
-     - previous transfer complete
-   * - ``ahb_hreadyout``
-     - out
-     - 1
-     - hclk
-     - this slave's transfer complete
-   * - ``ahb_hrdata``
-     - out
-     - 32
-     - hclk
-     - read data
-   * - ``ahb_hresp``
-     - out
-     - 1
-     - hclk
-     - 0 OKAY, 1 ERROR
-   * - ``scan_en``
-     - in
-     - 1
-     - either
-     - scan shift enable, also the test enable of the clock gates
-   * - ``scan_mode``
-     - in
-     - 1
-     - static
-     - test mode, resets follow the pins directly
-   * - ``scan_in``
-     - in
-     - 32
-     - either
-     - chain inputs, chain 31 on ``hclk``, the rest on ``clk``
-   * - ``scan_out``
-     - out
-     - 32
-     - either
-     - chain outputs
+=================  ===  =====  ======  ==========================================================
+Name               Dir  Width  Clock   Meaning
+=================  ===  =====  ======  ==========================================================
+``clk``            in   1              core clock, 1.25 ns
+``rst_n``          in   1      async   core reset, active low
+``hclk``           in   1              AHB clock, 2.5 ns, asynchronous to ``clk``
+``hresetn``        in   1      async   AHB reset, active low
+``step_valid``     in   1      clk     step offered
+``step_ready``     out  1      clk     step can be accepted
+``step_data``      in   272    clk     switch pattern and eight FP32 sources
+``state_valid``    out  1      clk     state beat offered
+``state_ready``    in   1      clk     state beat can be taken
+``state_data``     out  128    clk     four FP32 states
+``state_last``     out  1      clk     high on beat 3
+``state_stale``    out  1      clk     high on every beat of a stale step
+``fill_valid``     in   1      clk     fill beat offered
+``fill_ready``     out  1      clk     high whenever the core is out of reset
+``fill_data``      in   64     clk     header or two FP32 values
+``fill_last``      in   1      clk     last beat of a fill
+``miss_valid``     out  1      clk     miss request offered
+``miss_ready``     in   1      clk     miss request taken
+``miss_pattern``   out  16     clk     pattern to be filled
+``ahb_hsel``       in   1      hclk    slave select
+``ahb_haddr``      in   13     hclk    byte address
+``ahb_htrans``     in   2      hclk    transfer type
+``ahb_hwrite``     in   1      hclk    1 for a write
+``ahb_hsize``      in   3      hclk    transfer size, only ``3'b010`` is served
+``ahb_hburst``     in   3      hclk    not used
+``ahb_hprot``      in   4      hclk    not used
+``ahb_hmastlock``  in   1      hclk    not used
+``ahb_hwdata``     in   32     hclk    write data
+``ahb_hready``     in   1      hclk    previous transfer complete
+``ahb_hreadyout``  out  1      hclk    this slave's transfer complete
+``ahb_hrdata``     out  32     hclk    read data
+``ahb_hresp``      out  1      hclk    0 OKAY, 1 ERROR
+``scan_en``        in   1      either  scan shift enable, also the test enable of the clock gates
+``scan_mode``      in   1      static  test mode, the resets follow the pins directly
+``scan_in``        in   32     either  chain inputs, chain 31 on ``hclk``, the rest on ``clk``
+``scan_out``       out  32     either  chain outputs
+=================  ===  =====  ======  ==========================================================
 
 In functional tests ``scan_en`` and ``scan_mode`` are held low. ``scan_out`` is tied low in the RTL,
 and the chains exist only in the netlist after scan insertion.
@@ -213,86 +64,85 @@ Common rules
 
 A transfer happens at a rising edge of ``clk`` at which valid and ready are both high. Once raised,
 a valid stays high with stable data until its transfer. The engine's outputs obey this, and its
-inputs are assumed to. A ready may rise and fall at any time. The single exception is reset: while
-the core is in reset the valid and ready outputs of the core links are low, so a ``miss_valid`` can
-be withdrawn by a core reset. These outputs are gated by the registered reset, so no link transfers
-at an edge at which the logic behind it takes the reset.
+inputs must. A ready may rise and fall at any time. The one exception is a core reset, which drives
+the valid and ready outputs of all four links low and can therefore withdraw a ``miss_valid``. These
+outputs are gated by the registered reset, so no link transfers at an edge at which the logic behind
+it takes the reset.
+
+Timing is counted in ``clk`` edges from an event's own edge, which is edge 0. Cycle ``n`` is the
+clock period that ends with edge ``n``, and a signal that is high in cycle ``n`` is sampled high at
+edge ``n``.
 
 Step link
 ---------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
+======================================  ============================================================
+``step_data`` bits                      Content
+======================================  ============================================================
+15:0                                    switch pattern
+``16 + 32j + 31 : 16 + 32j``            source ``u[j]``, j = 0 to 7 (``u0`` in 47:16, ``u7`` in
+                                        271:240)
+======================================  ============================================================
 
-   * - ``step_data`` bits
-     - Content
-   * - 15:0
-     - switch pattern
-   * - ``16 + 32j + 31 : 16 + 32j``
-     - source ``u[j]``, j = 0 to 7 (``u0`` in 47:16, ``u7`` in 271:240)
-
-The accepting edge is cycle 0. ``step_ready`` is low from cycle 1 until the edge at which the step's
-last state beat is transferred, and may rise in the cycle after it. One step is in flight at a time.
-The sources are stored in ``SOURCE[0..7]`` at the accepting edge, whether the step is computed or
-stale.
+The accepting edge is edge 0. The sources are written into ``SOURCE[0..7]`` at that edge, whether
+the step is computed or stale. ``step_ready`` is low from cycle 1 through the cycle in which the
+step's last beat is transferred, and high again in the cycle after it. One step is in flight at a
+time.
 
 State link
 ----------
 
-Each accepted step gives exactly four beats, ``s = 0`` to 3 in order, with ``state_last`` on beat 3.
-Beat ``s`` carries states ``4s`` to ``4s+3``:
+Every accepted step gives exactly four beats, ``s = 0`` to 3 in order, with ``state_last`` high on
+beat 3 only. Beat ``s`` carries states ``4s`` to ``4s+3``:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
+======================  ======================
+``state_data`` bits     Content
+======================  ======================
+31:0                    ``x[4s]``
+63:32                   ``x[4s+1]``
+95:64                   ``x[4s+2]``
+127:96                  ``x[4s+3]``
+======================  ======================
 
-   * - ``state_data`` bits
-     - Content
-   * - 31:0
-     - ``x[4s]``
-   * - 63:32
-     - ``x[4s+1]``
-   * - 95:64
-     - ``x[4s+2]``
-   * - 127:96
-     - ``x[4s+3]``
+The directory lookup decides what a step does:
 
-A computed step (its pattern in a LIVE slot) returns the new states, which also replace
-``STATE[0..15]``. With ``state_ready`` held high its last beat is transferred at most 116 cycles after
-the accepting edge (106 in the planned schedule). A low ``state_ready`` delays the beats and the step's end
-by the same number of cycles.
+=========================  =========================================================================
+Pattern found as           Effect
+=========================  =========================================================================
+LIVE                       computed, entry touched
+REJECTED                   stale, entry touched, no miss request
+REFILL or PRELOAD          stale, no miss request
+not found                  stale. If no entry is REFILL and ``MISS_ENABLE`` is 1, the victim becomes
+                           REFILL with the step's pattern as its key and a miss request is raised.
+                           Otherwise nothing is recorded.
+=========================  =========================================================================
 
-A stale step returns the held states unchanged with ``state_stale`` high on all four beats. Its
-beats meet the same 116-cycle bound, but their cycles are not fixed. A step is stale when its
-pattern is not in a LIVE slot:
+The victim and the touches are defined in the specification, section Directory. A computed step
+returns the new states, which also replace ``STATE[0..15]``. A stale step returns ``STATE[0..15]``
+as they stand after the accepting edge, with ``state_stale`` high on all four beats. ``STEP_COUNT``
+counts every accepted step and ``STALE_COUNT`` every stale one.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+With ``state_ready`` held high the beats come in fixed cycles:
 
-   * - Pattern found as
-     - Effect
-   * - LIVE
-     - computed, slot touched for LRU
-   * - REJECTED
-     - stale, slot touched, no miss request
-   * - REFILL or PRELOAD
-     - stale, no miss request
-   * - not found
-     - stale. If no slot is REFILL and ``MISS_ENABLE`` is 1, a victim slot becomes REFILL for the
-       pattern and a miss request is raised. Otherwise nothing is recorded.
+=============  ===================  ==============================
+Step           Beat ``s`` offered   Last beat transferred at edge
+=============  ===================  ==============================
+computed       cycle ``103 + s``    106
+stale          cycle ``4 + s``      7
+=============  ===================  ==============================
 
-The victim is the lowest-numbered FREE slot, or else the least recently used LIVE or REJECTED slot.
-The specification, section Directory, gives the slot states and LRU in full.
+A low ``state_ready`` holds the offered beat and delays the later ones by as many cycles. No beat
+and no state is lost, and a computed step writes its new states into ``STATE[0..15]`` whether or not
+its beats are held.
 
 Miss link
 ---------
 
-``miss_pattern`` carries the pattern of the REFILL slot. ``miss_valid`` is high by the cycle in which
-the stale step's last beat is transferred, and stays high until ``miss_ready``. At most one request
-is outstanding, and after its handshake no new one is raised until the refill has ended. A core reset
-withdraws the request.
+``miss_pattern`` is the key of the REFILL entry. ``miss_valid`` rises in cycle 2 after the accepting
+edge of the step that allocated that entry, and stays high until its transfer. ``MISS_COUNT``
+counts the transfers. At most one request is outstanding, and no new one is raised until the refill
+has ended. Clearing ``MISS_ENABLE`` withdraws no request. A REFILL entry whose fill never comes
+stays REFILL, and blocks every other miss, until a core reset.
 
 Fill link
 ---------
@@ -300,43 +150,48 @@ Fill link
 A fill is a header beat followed by data beats, and ends with the beat that carries ``fill_last``.
 A correct fill has 193 beats.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
+==========================  ==================================================
+Beat                        ``fill_data``
+==========================  ==================================================
+header                      pattern in 15:0, bits 63:16 ignored
+data beat ``j`` (0 to 191)  value ``2j`` in 31:0, value ``2j+1`` in 63:32
+==========================  ==================================================
 
-   * - Beat
-     - ``fill_data``
-   * - header
-     - pattern in 15:0, bits 63:16 ignored
-   * - data beat ``j`` (0 to 191)
-     - value ``2j`` in 31:0, value ``2j+1`` in 63:32
+Value index ``i = 24 r + c`` is row ``r`` (0 to 15) and column ``c`` (0 to 23) of the matrix that the
+specification, section Recompute, defines. ``fill_ready`` is high whenever the core is out of reset,
+so the engine never stalls a fill. The first beat transferred after a core reset, or after a beat
+with ``fill_last``, is a header.
 
-Value index ``i = 24 r + c`` is row ``r`` (0 to 15) and column ``c`` (0 to 23) of the top block of
-the step-scaled augmented matrix ``h [[A, B], [0, 0]]``. ``fill_ready`` is high whenever the core is
-out of reset, so the engine never stalls a fill. The first beat offered after a core reset, or after
-a ``fill_last``, is taken as a header.
+A fill is kept when all of these hold:
 
-A fill is a candidate when, at its header, its pattern equals the key of the REFILL slot, that slot's
-miss request has been transferred, and no fill has yet been kept for it.
+1. its header pattern equals the key of the REFILL entry,
+2. the miss request for that entry has been transferred,
+3. the recompute is idle, waiting for a fill (``STATUS.RECOMPUTE_BUSY`` is 0),
+4. ``fill_last`` comes on beat 193 and on no earlier beat.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
+Conditions 1 to 3 are taken at the header beat.
 
-   * - Fill
-     - Outcome
-   * - candidate, ``fill_last`` on beat 193
-     - kept and recomputed. The slot becomes LIVE when all cache writes are done, or REJECTED right
-       after the last beat if the matrix is out of range.
-   * - candidate, ``fill_last`` before beat 193 or not on it
-     - the refill ends and the slot becomes FREE at the latest in the cycle after the fill's last
-       beat. ``FILL_DISCARD_COUNT`` counts the fill. A later step with the pattern raises a new miss.
-   * - not a candidate
-     - consumed to its ``fill_last`` and counted in ``FILL_DISCARD_COUNT``, nothing else changes
+==================================  =================================================================
+Fill                                Outcome
+==================================  =================================================================
+all four hold                       kept. The entry becomes LIVE when every cache write of the
+                                    recompute is done, or REJECTED within 8 cycles after the last beat
+                                    if the matrix is out of range. ``LAST_SCALE`` takes the fill's
+                                    ``s``, or 7 for a rejected matrix, within 8 cycles after the last
+                                    beat.
+1 to 3 hold, wrong length           the refill ends. The wrong length shows either as ``fill_last``
+                                    before beat 193 or as beat 193 without ``fill_last``, in which
+                                    case the fill runs on until its ``fill_last``. Within 4 cycles
+                                    after the beat that shows it, the entry becomes FREE and
+                                    ``FILL_DISCARD_COUNT`` counts the fill. The next stale step whose
+                                    pattern is not found raises a new request.
+any other                           consumed up to its ``fill_last`` and counted in
+                                    ``FILL_DISCARD_COUNT`` within 4 cycles after its header. Nothing
+                                    else changes.
+==================================  =================================================================
 
-A matrix is out of range when a value is not finite or at least 128 in magnitude, or its norm bound
-needs more than six squarings (specification, section Recompute). A matrix with a 1-norm up to
-56 is always accepted, and one above 64 is always rejected.
+A matrix is out of range when one of its values is not finite or its norm bound needs more than six
+squarings, as the specification, section Recompute, defines.
 
 
 AHB-Lite slave
@@ -347,381 +202,247 @@ Transfers
 
 The slave follows AHB-Lite. A transfer starts with an address phase at an ``hclk`` edge at which
 ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Its data phase lasts until the slave
-drives ``ahb_hreadyout`` high. IDLE and BUSY transfers get an OKAY with no wait state.
+drives ``ahb_hreadyout`` high. IDLE and BUSY transfers get OKAY with no wait state.
 
-- Only word transfers are legal. Any other ``ahb_hsize`` gets ERROR.
-- ``ahb_haddr[1:0]`` are ignored.
-- ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored. The beats of a burst are served
-  one by one, each as its own access.
+- SEQ and NONSEQ are served alike, and the beats of a burst are served one by one.
+- ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` do not change the response.
 - ``ahb_hrdata`` is valid in the last cycle of an OKAY read and has no meaning otherwise.
-- ``ahb_hresp`` is low during wait states. An ERROR takes two cycles: ``ahb_hreadyout`` low with
-  ``ahb_hresp`` high, then both high.
+- ``ahb_hresp`` is low during wait states. An ERROR takes two cycles, ``ahb_hreadyout`` low with
+  ``ahb_hresp`` high and then both high.
 
-Every register except ``ID`` lives in the core domain. An access to one of them crosses into the
-core, one access at a time, and the data phase has wait states while it does. Without a hold in the
-core, an access completes within 16 ``hclk`` cycles of wait states. The core holds an access in two
-cases:
+``ID`` is answered in the ``hclk`` domain. Every other register is in the core domain, and an access
+to it crosses into the core, one access at a time, with wait states meanwhile. ``STATE`` and
+``SOURCE`` accesses also wait while a step is in flight, until the edge at which its last beat is
+transferred, and ``WINDOW`` accesses wait for cycles in which their cache lane is free. An access
+completes within 16 ``hclk`` wait states when no step is in flight.
 
-- ``STATE`` and ``SOURCE`` accesses wait while a step is in flight, until the edge at which its last
-  beat is transferred.
-- ``WINDOW`` accesses wait while the cache macro they need is taken by a step read or a refill write.
+The AHB unit bench measured these worst cases, which are figures of that bench and not limits:
+
+=====================================  ==========================================================
+Access                                 Wait states
+=====================================  ==========================================================
+``ID``                                 1
+registers held in the AHB unit         5 with the RTL synchronizers, up to 7 with a random extra
+                                       synchronizer cycle
+``STATE``, ``SOURCE``                  6 to 8, plus the rest of a step in flight
+=====================================  ==========================================================
+
+``SLOT`` and ``WINDOW`` accesses were not part of that measurement.
 
 Responses
 ---------
 
 The response of an access is decided by these rules, in order:
 
-1. ``ahb_hsize`` is not ``3'b010``, or the offset is not in the register map: ERROR.
-2. The offset is ``ID``: OKAY. A read returns ``0x45494501``, a write is ignored.
+1. ``ahb_hsize`` is not ``3'b010`` or ``ahb_haddr[1:0]`` is not 0: ERROR.
+2. The offset is ``ID``: a read gets OKAY with ``0x45494501``, a write gets ERROR.
 3. The slave sees the core in reset: ERROR.
-4. A write to a read-only register: OKAY, ignored. A read of a write-only register: OKAY, reads 0.
-5. The register's own ERROR conditions, given in the register tables below: ERROR, with no effect.
-6. Otherwise: OKAY, with the effect given below.
+4. The offset is not in the register map: ERROR.
+5. A write to a read-only register: ERROR. A read of a write-only register: OKAY, reads 0.
+6. The register's own ERROR conditions, given under Register rules: ERROR.
+7. Otherwise: OKAY, with the effect given under Register rules.
 
-The slave sees the core in reset from at most 5 ``hclk`` cycles after ``rst_n`` falls until at most
-5 ``hclk`` cycles after it rises.
+An ERROR has no effect, except for a write that a core reset interrupts (section Requests that
+meet).
+
+The slave sees the core's reset through a synchronizer, about 3 ``hclk`` cycles late. Every access
+other than to ``ID`` whose address phase comes at or after the fall of ``rst_n`` and at or before
+its rise ends with ERROR. An access whose address phase comes 5 or more ``hclk`` cycles after
+``rst_n`` rises is served normally. In between, the response may be either.
 
 Register map
 ------------
 
-Offsets are byte offsets. Unlisted bits read 0 and ignore writes.
+Offsets are byte offsets. Unlisted bits read 0 and ignore writes. Reset values are those after a
+core reset, and an AHB reset changes no register.
+
+========================  ======================  ======  ======================================
+Offset                    Name                    Access  Summary
+========================  ======================  ======  ======================================
+``0x0000``                ``ID``                  RO      ``0x45494501``
+``0x0004``                ``CONTROL``             RW      miss enable
+``0x0008``                ``STATUS``              RO      engine status
+``0x000C``                ``COMMAND``             WO      clear rejected entries, clear counters
+``0x0010``                ``STEP_COUNT``          RO      steps accepted
+``0x0014``                ``STALE_COUNT``         RO      stale steps
+``0x0018``                ``MISS_COUNT``          RO      miss requests transferred
+``0x001C``                ``FILL_DISCARD_COUNT``  RO      fills not kept
+``0x0020``                ``REJECT_COUNT``        RO      refills that ended REJECTED
+``0x0024``                ``LAST_SCALE``          RO      scale of the last kept fill
+``0x0030``                ``PRELOAD_PATTERN``     WO      open a preload
+``0x0034``                ``PRELOAD_COMMIT``      WO      commit the open preload
+``0x0038``                ``WINDOW_SLOT``         RW      slot seen through ``WINDOW``
+``0x0040`` to ``0x007C``  ``STATE[0..15]``        RW      states
+``0x0080`` to ``0x009C``  ``SOURCE[0..7]``        RW      sources
+``0x0100`` to ``0x0150``  ``SLOT[0..20]``         RO      entry key and state
+``0x1000`` to ``0x15FC``  ``WINDOW[0..383]``      RW      matrix values of slot ``WINDOW_SLOT``
+========================  ======================  ======  ======================================
+
+Every other offset in ``0x0000`` to ``0x1FFC`` is not in the map: ``0x0028``, ``0x002C``,
+``0x003C``, ``0x00A0`` to ``0x00FC``, ``0x0154`` to ``0x0FFC`` and ``0x1600`` to ``0x1FFC``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 24 10 48
+   :widths: 22 8 22 12 36
 
-   * - Offset
-     - Name
-     - Access
-     - Summary
-   * - ``0x0000``
-     - ``ID``
-     - RO
-     - ``0x45494501``
-   * - ``0x0004``
-     - ``CONTROL``
-     - RW
-     - miss enable
-   * - ``0x0008``
-     - ``STATUS``
-     - RO
-     - engine status
-   * - ``0x000C``
-     - ``COMMAND``
-     - WO
-     - clear rejected slots, clear counters
-   * - ``0x0010``
-     - ``STEP_COUNT``
-     - RO
-     - steps accepted
-   * - ``0x0014``
-     - ``STALE_COUNT``
-     - RO
-     - stale steps
-   * - ``0x0018``
-     - ``MISS_COUNT``
-     - RO
-     - miss requests transferred
-   * - ``0x001C``
-     - ``FILL_DISCARD_COUNT``
-     - RO
-     - fills not kept
-   * - ``0x0020``
-     - ``REJECT_COUNT``
-     - RO
-     - refills that ended REJECTED
-   * - ``0x0024``
-     - ``LAST_SCALE``
-     - RO
-     - scale of the last kept fill
-   * - ``0x0030``
-     - ``PRELOAD_PATTERN``
-     - WO
-     - open a preload
-   * - ``0x0034``
-     - ``PRELOAD_COMMIT``
-     - WO
-     - commit the open preload
-   * - ``0x0038``
-     - ``WINDOW_SLOT``
-     - RW
-     - slot seen through ``WINDOW``
-   * - ``0x0040`` to ``0x007C``
-     - ``STATE[0..15]``
-     - RW
-     - states
-   * - ``0x0080`` to ``0x009C``
-     - ``SOURCE[0..7]``
-     - RW
-     - sources
-   * - ``0x0100`` to ``0x0150``
-     - ``SLOT[0..20]``
-     - RO
-     - slot key and state
-   * - ``0x1000`` to ``0x15FC``
-     - ``WINDOW[0..383]``
-     - RW
-     - matrix values of slot ``WINDOW_SLOT``
-
-Every other offset in ``0x0000`` to ``0x1FFC`` gets ERROR: ``0x0028``, ``0x002C``, ``0x003C``,
-``0x00A0`` to ``0x00FC``, ``0x0154`` to ``0x0FFC`` and ``0x1600`` to ``0x1FFC``. Reset values are
-those after a core reset. An AHB reset changes no register.
-
-**ID** (``0x0000``, RO)
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 20 15 50
-
-   * - Bits
+   * - Register
+     - Bits
      - Field
      - Reset
      - Meaning
-   * - 31:0
+   * - ``ID``
+     - 31:0
      - ``ID``
      - ``0x45494501``
-     - constant, served on the ``hclk`` side, also while the core is in reset
-
-**CONTROL** (``0x0004``, RW)
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 20 15 50
-
-   * - Bits
-     - Field
-     - Reset
-     - Meaning
-   * - 0
+     - constant, also served while the core is in reset
+   * - ``CONTROL``
+     - 0
      - ``MISS_ENABLE``
      - 1
-     - 1 lets a stale step with an unknown pattern start a refill. Clearing it withdraws no request.
-
-**STATUS** (``0x0008``, RO)
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 20 15 50
-
-   * - Bits
-     - Field
-     - Reset
-     - Meaning
-   * - 0
+     - 1 lets a step whose pattern is not found start a refill
+   * - ``STATUS``
+     - 0
      - ``REFILL_PENDING``
      - 0
-     - a slot is in state REFILL
-   * - 1
+     - an entry is REFILL
+   * -
+     - 1
      - ``RECOMPUTE_BUSY``
      - 0
-     - a candidate fill is being received or its recompute is running, until the refill ends
-   * - 2
+     - from the header of a kept fill until its refill ends
+   * -
+     - 2
      - ``STEP_IN_FLIGHT``
      - 0
      - from the accepting edge of a step until its last beat is transferred
-   * - 3
+   * -
+     - 3
      - ``MISS_OUTSTANDING``
      - 0
      - ``miss_valid`` is high
-   * - 4
+   * -
+     - 4
      - ``PRELOAD_OPEN``
      - 0
-     - a slot is in state PRELOAD
-
-**COMMAND** (``0x000C``, WO, reads 0)
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 20 15 50
-
-   * - Bits
-     - Field
-     - Reset
-     - Meaning
-   * - 0
+     - an entry is PRELOAD
+   * - ``COMMAND``
+     - 0
      - ``CLEAR_REJECTED``
      - 0
-     - write 1: all REJECTED slots become FREE
-   * - 1
+     - write 1: every REJECTED entry becomes FREE
+   * -
+     - 1
      - ``CLEAR_COUNTERS``
      - 0
-     - write 1: the five counters below become 0
-
-Both bits may be set in one write. Writing 0 does nothing.
-
-**Counters** (``0x0010`` to ``0x0020``, RO)
-
-Each counter is 32 bits wide, resets to 0 and wraps.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Register
-     - Counts
-   * - ``STEP_COUNT``
-     - accepted steps, computed or stale
-   * - ``STALE_COUNT``
-     - stale steps
-   * - ``MISS_COUNT``
-     - transferred miss requests
-   * - ``FILL_DISCARD_COUNT``
-     - fills that are not kept, once per fill, by the cycle after its last beat
-   * - ``REJECT_COUNT``
-     - refills that end REJECTED
-
-**LAST_SCALE** (``0x0024``, RO)
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 20 15 50
-
-   * - Bits
-     - Field
-     - Reset
-     - Meaning
-   * - 2:0
+     - write 1: the five counters become 0
+   * - counters
+     - 31:0
+     - count
+     - 0
+     - ``STEP_COUNT`` to ``REJECT_COUNT``, each wraps at 32 bits
+   * - ``LAST_SCALE``
+     - 2:0
      - ``SCALE``
      - 0
-     - number of squarings ``s`` (0 to 6) of the last kept fill, or 7 if it was rejected
-
-**PRELOAD_PATTERN** (``0x0030``, WO, reads 0)
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 20 15 50
-
-   * - Bits
-     - Field
-     - Reset
-     - Meaning
-   * - 15:0
+     - ``s`` (0 to 6) of the last kept fill, or 7 if its matrix was out of range
+   * - ``PRELOAD_PATTERN``
+     - 15:0
      - ``PATTERN``
      -
-     - write: the victim slot becomes PRELOAD with this key
-
-ERROR, with no change, if a slot is already PRELOAD or any slot that is not FREE holds this pattern.
-The victim rule is the one for a miss. Software finds the opened slot by reading ``SLOT[0..20]``.
-
-**PRELOAD_COMMIT** (``0x0034``, WO, reads 0)
-
-A write of any value makes the PRELOAD slot LIVE and touches it. ERROR if no slot is PRELOAD.
-
-**WINDOW_SLOT** (``0x0038``, RW)
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 20 15 50
-
-   * - Bits
-     - Field
-     - Reset
-     - Meaning
-   * - 4:0
+     - key of the preload to open
+   * - ``PRELOAD_COMMIT``
+     - 31:0
+     -
+     -
+     - any value
+   * - ``WINDOW_SLOT``
+     - 4:0
      - ``SLOT``
      - 0
      - slot index 0 to 20 for ``WINDOW``
-
-ERROR, with the register unchanged, on a write of any 32-bit value above 20.
-
-**STATE[n]** (``0x0040 + 4n``, RW) and **SOURCE[n]** (``0x0080 + 4n``, RW)
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 20 15 50
-
-   * - Bits
-     - Field
-     - Reset
-     - Meaning
-   * - 31:0
+   * - ``STATE[n]``
+     - 31:0
      - value
-     - ``0x00000000``
-     - FP32 state ``x[n]`` (n = 0 to 15) or source ``u[n]`` (n = 0 to 7)
-
-A computed step replaces all states, and any step replaces all sources.
-
-**SLOT[n]** (``0x0100 + 4n``, RO, n = 0 to 20)
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 20 15 50
-
-   * - Bits
-     - Field
-     - Reset
-     - Meaning
-   * - 15:0
+     - 0
+     - FP32 state ``x[n]``, n = 0 to 15
+   * - ``SOURCE[n]``
+     - 31:0
+     - value
+     - 0
+     - FP32 source ``u[n]``, n = 0 to 7
+   * - ``SLOT[n]``
+     - 15:0
      - ``KEY``
-     - undefined
-     - switch pattern of the slot, no meaning while FREE
-   * - 18:16
+     - 0
+     - key of entry ``n``, n = 0 to 20
+   * -
+     - 18:16
      - ``STATE``
      - 0
      - 0 FREE, 1 LIVE, 2 REFILL, 3 PRELOAD, 4 REJECTED
-
-**WINDOW[i]** (``0x1000 + 4i``, RW, i = 0 to 383)
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 20 15 50
-
-   * - Bits
-     - Field
-     - Reset
-     - Meaning
-   * - 31:0
+   * - ``WINDOW[i]``
+     - 31:0
      - value
-     - undefined
-     - value index ``i = 24 r + c`` of ``[Phi | Gamma]`` in slot ``WINDOW_SLOT``
+     - none
+     - value index ``i`` of ``[Phi | Gamma]`` in slot ``WINDOW_SLOT``, i = 0 to 383
 
-A read returns the stored value whatever the slot's state. A slot that has not been written since
-power-up holds unknown values. A write is taken only if the slot is PRELOAD, and gets ERROR
-otherwise. The value layout in the cache is given in the specification, section Memories.
+Register rules
+--------------
+
+- ``COMMAND``. Both bits may be set in one write, and a 0 bit does nothing. ``CLEAR_REJECTED``
+  leaves entries in other states alone. ``CLEAR_COUNTERS`` clears ``STEP_COUNT``, ``STALE_COUNT``,
+  ``MISS_COUNT``, ``FILL_DISCARD_COUNT`` and ``REJECT_COUNT``, and leaves ``LAST_SCALE`` alone.
+- ``FILL_DISCARD_COUNT`` counts every fill that is not kept, once. ``REJECT_COUNT`` counts every
+  refill that ends REJECTED.
+- ``PRELOAD_PATTERN``. A write gets ERROR, with no change, if an entry is already PRELOAD or a
+  LIVE or REFILL entry holds the written key. If a REJECTED entry holds the key, that entry itself
+  becomes PRELOAD. Otherwise the victim, chosen as for a miss, becomes PRELOAD with the written key.
+  The open touches no entry. Software finds the opened slot by reading ``SLOT[0..20]``.
+- ``PRELOAD_COMMIT``. A write makes the PRELOAD entry LIVE and touches it. ERROR if no entry is
+  PRELOAD.
+- ``WINDOW_SLOT``. A write of any 32-bit value above 20 gets ERROR, with the register unchanged.
+- ``STATE`` and ``SOURCE``. A computed step replaces all states, and every step replaces all
+  sources.
+- ``SLOT``. A FREE entry reads 0 in both fields.
+- ``WINDOW``. A read is served for any slot in any state and returns what the cache holds. Cache
+  contents have no reset and survive a core reset, so a slot never written since power-up reads
+  whatever its macros hold. A write is served only while an entry is PRELOAD and ``WINDOW_SLOT``
+  equals its slot, and gets ERROR otherwise. The value layout in the cache is given in the
+  specification, section Memories.
 
 
 Resets
 ======
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
+==========  ================================================  ==========================================
+Port group  Core reset (``rst_n``)                            AHB reset (``hresetn``)
+==========  ================================================  ==========================================
+step link   ``step_ready`` low. A step in flight is dropped   no effect
+            and its remaining beats never come.
+state link  ``state_valid`` low                               no effect
+miss link   ``miss_valid`` low, request withdrawn             no effect
+fill link   ``fill_ready`` low, a fill in progress is         no effect
+            dropped. The next beat after reset is a header.
+AHB         every access except to ``ID`` gets ERROR, as      ``ahb_hreadyout`` high and ``ahb_hresp``
+            given under Responses                             low, with one exception under Requests
+                                                              that meet
+registers   registers and counters to their reset values,     none
+            every entry FREE, cache contents kept
+==========  ================================================  ==========================================
 
-   * - Port group
-     - Core reset (``rst_n``)
-     - AHB reset (``hresetn``)
-   * - step link
-     - ``step_ready`` low. A step in flight is dropped and its remaining beats never come.
-     - no effect
-   * - state link
-     - ``state_valid`` low
-     - no effect
-   * - miss link
-     - ``miss_valid`` low, request withdrawn
-     - no effect
-   * - fill link
-     - ``fill_ready`` low, a fill in progress is dropped. The next beat offered after reset is a
-       header.
-     - no effect
-   * - AHB
-     - every access except to ``ID`` gets ERROR while the slave sees the core in reset
-     - ``ahb_hreadyout`` high, ``ahb_hresp`` low, an access in flight gets no response
-   * - registers
-     - registers and counters to their reset values, all slots FREE
-     - none
-
-Each reset must be held low for at least 16 ``hclk`` periods (40 ns). The resets may be asserted
-alone or together and released in either order. The core links can transfer from the first cycle in
-which their ready or valid is high after reset. ``step_ready`` and ``fill_ready`` rise within three
-``clk`` cycles after ``rst_n`` rises.
+Each reset must be held low for at least 16 ``hclk`` periods (40 ns) with both clocks running. The
+resets may be asserted alone or together and released in either order. ``step_ready`` and
+``fill_ready`` rise within 3 ``clk`` cycles after ``rst_n`` rises, and the core links can transfer
+from the first cycle in which they are high. Masters must drive IDLE on the bus while ``hresetn`` is
+low.
 
 
 Requests that meet
 ==================
 
 Where two requests can meet on one slot, macro or register, the outcome is given below. Where the
-order is free, the result is always that of one of the two requests going first, and a testbench
-must accept either.
+order is free, the result is always that of one of the two going first, and a testbench must accept
+either.
 
 .. list-table::
    :header-rows: 1
@@ -730,63 +451,62 @@ must accept either.
    * - Case
      - Outcome
    * - a step read, a refill write and an AHB ``WINDOW`` access at one cache macro
-     - The step read goes first, then the refill write, then the AHB access. They always address
-       different slots (LIVE, REFILL, PRELOAD), so only the timing changes. The step's timing does not
-       change, the refill write waits, and the AHB access gets more wait states.
-   * - an AHB ``STATE`` or ``SOURCE`` access against a running step
-     - The access waits until the step's last beat is transferred, and is then served, so it sees
-       the step's results and sources. An access that reaches the core before a step is accepted
-       goes first, including one served at the accepting edge itself. At that edge a ``SOURCE``
-       write is then overwritten by the step's sources, and a read returns the values before the
-       step.
+     - The step read is always served. A refill write waits only while the step reads the same
+       macro in that cycle. A ``WINDOW`` access waits while its lane has a step read or a refill
+       write in that cycle. The three address different slots, so only the timing changes. A
+       ``WINDOW`` write is a read-modify-write of its 64-bit word and needs no lock, because refill
+       and preload never use the same slot.
+   * - an AHB ``STATE`` or ``SOURCE`` access and a step
+     - An access served at the same ``clk`` edge as the step's acceptance counts as before the step,
+       and if both write a source, the step's value is kept. An access that reaches the core later
+       waits until the step's last beat is transferred and then sees the step's results and sources.
    * - eviction of a slot that a step reads
-     - Cannot happen. A victim choice that overlaps the step's lookup is ordered after it. Either
-       the step finds the slot already taken and is stale, or the slot is touched first. The slot
-       then stays among the three most recently used until the step ends.
-   * - a fill for a pattern that was preloaded meanwhile
-     - A pattern held as PRELOAD or LIVE is not the REFILL key, so the fill is not a candidate. It is
-       discarded and counted, and the preloaded slot is unchanged. A preload cannot be opened for
-       the pattern of the REFILL slot.
-   * - a preload open for a pattern that is being refilled
-     - ERROR, with no change. If the refill has already ended when the write reaches the core, the
-       outcome follows the slot's new state: ERROR if it is LIVE or REJECTED, an open preload if it
-       is FREE.
+     - Cannot happen (specification, section Directory).
+   * - ``PRELOAD_PATTERN`` with the key of a LIVE slot
+     - ERROR, with no change, so a slot that a step may be reading is never reopened.
+   * - ``PRELOAD_PATTERN`` with the key of the REFILL entry
+     - ERROR, with no change. If the refill has ended when the write reaches the core, the outcome
+       follows the entry's new state: ERROR if it is LIVE, the entry itself becomes PRELOAD if it
+       is REJECTED, and a victim is opened if it is FREE.
+   * - a fill for a key that is PRELOAD or LIVE
+     - The key is not the REFILL key, so the fill is not kept. It is consumed and counted, and the
+       entry is unchanged.
+   * - a second fill for the REFILL entry while the first is received or recomputed
+     - Not kept, whatever its length. It is consumed and counted, and the refill goes on.
    * - ``CLEAR_REJECTED`` during a refill
-     - Only slots that are REJECTED when the command is performed become FREE. The REFILL slot is
-       unchanged. If the refill ends REJECTED in the same cycle, the order is free.
+     - Only entries that are REJECTED when the command is served become FREE. A refill that ends
+       REJECTED at the same edge stays REJECTED.
    * - a core reset during an AHB access
-     - The access ends with ERROR, or with OKAY if the core had completed it before the reset. An
-       OKAY read returns the value read before the reset, never a cleared one. The core's reset
-       clears any register effect either way. A ``WINDOW`` write that ended with ERROR may or may
-       not have reached the macro.
-   * - the first AHB access right after ``hresetn`` is released
-     - The address phase is captured even while the slave is still in reset, and the data phase
-       has wait states until it is out. The access is then served like any other, so it is neither
-       lost nor acknowledged without effect. If the slave still sees the core in reset, an access to
-       a core register gets ERROR.
+     - The access ends with OKAY or ERROR. OKAY means that it took effect, and an OKAY read returns
+       the register's value, never one cleared by the reset. A register or ``WINDOW`` write that
+       ends with ERROR may or may not have taken effect before the reset.
+   * - the first AHB access after ``hresetn`` rises
+     - The slave's own reset ends 2 or 3 ``hclk`` edges after ``hresetn`` rises. An address phase
+       captured before that holds ``ahb_hreadyout`` low in its data phase until the slave is out of
+       reset, and is then served like any other. It is neither lost nor answered without effect.
    * - an AHB reset during an access
      - The master gets no response. An access that had already crossed into the core is completed
-       there, so a write may or may not take effect. The first access after release waits for it.
-   * - a fill whose pattern matches but whose length is wrong
-     - The refill ends, the slot becomes FREE and the fill is counted as discarded, as in the
-       fill table above. A fill that matches but is not a candidate (a second fill, or one before
-       the miss handshake) changes nothing, whatever its length.
-   * - a preload open and a miss in the same cycle
+       there, so a write may or may not take effect. The first access after the release waits for it.
+   * - a core reset in the middle of a fill
+     - The fill is dropped. The first beat of its tail that is transferred after the reset is taken as
+       a header, and that fill is not kept.
+   * - ``PRELOAD_PATTERN`` and a step that misses, at about the same time
      - The order is free. The two take different victims, the second one by the victim rule applied
-       after the first.
-       If both are for the same pattern, the result is either a PRELOAD slot and a stale step with no
-       request, or a REFILL slot and an ERROR for the open.
-   * - a preload commit and a step with its pattern
+       after the first. If both have the same key, the result is either a PRELOAD entry and a stale
+       step with no request, or a REFILL entry and an ERROR for the open.
+   * - ``PRELOAD_COMMIT`` and a step with the preloaded key
      - The order is free. The step is either stale with no request or computed from the preloaded
        values.
-   * - ``CLEAR_REJECTED`` and a step with a rejected pattern
-     - The order is free. The step either touches the REJECTED slot or finds the pattern absent and
+   * - ``CLEAR_REJECTED`` and a step with a rejected key
+     - The order is free. The step either touches the REJECTED entry or finds the key absent and
        may start a refill.
    * - a ``CONTROL`` write and a step that misses
-     - The order is free. The step's miss follows either the old or the new ``MISS_ENABLE``.
-   * - ``CLEAR_COUNTERS`` and a counted event in the same cycle
-     - The order is free. The event is counted after the clear or lost in it.
+     - The order is free. The step follows either the old or the new ``MISS_ENABLE``.
+   * - ``CLEAR_COUNTERS`` and a counted event
+     - A clear wins over an event at the same ``clk`` edge, and that event is not counted. Seen from
+       the bus the order is free.
    * - two LRU touches in the same cycle
-     - The order is free.
+     - Only a refill outcome can meet a step's lookup or a preload commit in one cycle. The lookup
+       or commit then counts as the later touch.
    * - a ``WINDOW`` read of a slot that the recompute is writing
      - Each value is either the old or the new one.

@@ -12,9 +12,9 @@ the netlist unit sends, and are kept in a matrix cache keyed by the 16-bit switc
 shared FP32 multiply-add lanes do both jobs. The step always has the lanes first, and the recompute
 of a missing topology runs in the lane cycles that the step leaves idle.
 
-The design is one flat level, ``eie_engine``, on ASAP7 at 800 MHz. We estimate 50,000 placed cells
-and 22 SRAM macros (``fakeram_256x64``). Ports, link protocols and the register map are given in the
-interface document. This document gives the function, the algorithms and the physical plan.
+The design is one flat level, ``eie_engine``, on ASAP7 at 800 MHz, with 22 SRAM macros
+(``fakeram_256x64``). What is seen at the ports and registers is given in the interface document.
+This document gives the function, the algorithms and the physical plan.
 
 
 Data flow
@@ -22,49 +22,61 @@ Data flow
 
 A step arrives on the west edge with its switch pattern and eight sources. The directory looks the
 pattern up. On a hit the step reads the slot's rows of [Phi | Gamma] from the cache macros behind
-each lane, the state and source vector is broadcast to all lanes, and the four lanes accumulate the
-16 new states, which leave on the west edge in four beats and replace the held states.
+each lane, the state and source vector is broadcast to all lanes, and the lanes accumulate the 16
+new states, which leave on the west edge in four beats and replace the held states.
 
 On a miss the directory picks a victim slot, marks it as refilling and sends the pattern to the
 netlist unit on the north edge. The netlist unit answers with a fill that carries the step-scaled
 augmented matrix. The recompute sequencer turns it into Phi and Gamma in the scratch memories, using
 the lanes whenever the step does not, and writes the result into the refilling slot of the cache.
-
 Configuration, status and cache preload go through an AHB-Lite slave on the south edge, which runs
 on its own clock.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
+========================  ==========================================================================
+Unit                      Function
+========================  ==========================================================================
+``eie_step``              step acceptance, lookup request, array schedule, state beats
+``eie_directory``         21 slots keyed by pattern, LRU, miss request, refill and preload states
+``eie_cache``             16 cache macros, address map, arbitration of step reads, refill writes and
+                          AHB accesses
+``eie_lane`` (4 copies)   one ``eie_fma``, operand selection, four-entry accumulator context
+``eie_fma``               FP32 fused multiply-add, four stages, result fed back to the addend
+``eie_sequencer``         fill intake, norm bound, Pade, Gauss-Jordan solve, squaring, refill writes
+``eie_scratch``           six scratch macros holding up to eight working matrices
+``eie_regfile``           16 states and 8 sources
+``eie_ahb``               AHB-Lite slave, register map, crossing into the core clock
+wrappers                  ``eie_sram``, ``eie_clock_gate``, ``eie_sync``, ``eie_reset_sync``
+========================  ==========================================================================
 
-   * - Unit
-     - Function
-   * - ``eie_step``
-     - step acceptance, lookup request, array schedule, state beats
-   * - ``eie_directory``
-     - 21 slots keyed by pattern, LRU, miss request, refill and preload slot states
-   * - ``eie_cache``
-     - 16 cache macros, address map, arbitration of step reads, refill writes and AHB accesses
-   * - ``eie_lane`` (4 copies)
-     - one ``eie_fma``, operand selection, four-entry accumulator context
-   * - ``eie_fma``
-     - FP32 fused multiply-add, four stages, result fed back to the addend
-   * - ``eie_sequencer``
-     - fill reception, norm bound, Pade, Gauss-Jordan solve, squaring, refill writes
-   * - ``eie_scratch``
-     - six scratch macros holding up to eight working matrices
-   * - ``eie_regfile``
-     - 16 states and 8 sources
-   * - ``eie_ahb``
-     - AHB-Lite slave, register map, crossing into the core clock
-   * - wrappers
-     - ``eie_sram``, ``eie_clock_gate``, ``eie_sync``, ``eie_reset_sync``
+Lane count
+----------
 
-The lane count is set by the parameter ``LANES``. The requirements accept 3 to 5 lanes, but only 4
-is supported. At 4 lanes each lane owns four state rows, which fills its four-deep accumulate loop,
-and the 16 cache macros divide evenly. At 5 lanes one lane still keeps four rows and 96 issue
-cycles against a total bound of 97, and at 3 lanes the rows and the macros no longer divide. A
-different lane count would need a new schedule and its own design review.
+The lane count is the parameter ``LANES``. The requirements accept 3 to 5 lanes, and we build 4
+only. At 4 lanes each lane owns four state rows, which exactly fills its four-deep accumulate loop,
+and the 16 cache macros divide evenly. At 3 lanes a step takes 128 array cycles, which leaves 72
+idle cycles per step period, or ``3 x 72 x 200 = 43,200`` lane cycles in 40,000 cycles against the
+72,256 multiply-adds of a recompute, so the recompute cannot meet its bound. At 5 lanes the row
+interleave breaks and the block lands further from the planned 50,000 cells.
+
+The figures below are estimates from the first synthesis (ASAP7 LVT at SS, mapped with abc, before
+scan insertion and repair). The whole engine comes to about 64,800 cells. Each unit mapped on its
+own gives:
+
+=====================  ======================
+Unit                   Cells
+=====================  ======================
+``eie_sequencer``      21,315
+4 x ``eie_lane``       23,650 (about 5,900 each)
+``eie_cache``          8,539
+``eie_directory``      4,398
+``eie_regfile``        2,976
+``eie_step``           2,028
+``eie_ahb``            1,603
+``eie_scratch``        1,567
+=====================  ======================
+
+The units add up to about 66,100, more than the whole engine, because a unit mapped alone loses the
+optimization across its boundaries.
 
 
 Step
@@ -81,54 +93,45 @@ slot. Each new state is accumulated in this order, and the model and the RTL agr
        acc = fma(P[r][k], v[k], acc)
    x'[r] = acc
 
-Lane ``l`` (0 to 3) owns rows ``l``, ``l+4``, ``l+8`` and ``l+12``. Row slot ``s`` of a lane is row
-``l+4s``. In issue cycle ``t`` (0 to 95) all lanes work on element ``k = t / 4`` and row slot
-``s = t % 4``, so all lanes use the same ``v[k]``. The vector therefore goes out on one 32-bit
-broadcast bus, and each accumulation returns to the adder four cycles after it left.
-
-The sources of a step are written into the register file when the step is accepted, whether the step
-is computed or stale. New states are written as their row slot completes, which is after the last
-read of the old states.
+Lane ``l`` (0 to 3) owns rows ``l``, ``l+4``, ``l+8`` and ``l+12``, and row slot ``s`` of a lane is
+row ``l+4s``. In issue cycle ``t`` (0 to 95) all lanes work on element ``k = t / 4`` and row slot
+``s = t % 4``, so the vector goes out on one 32-bit broadcast bus, and each accumulation returns to
+the adder four cycles after it left. The sources of a step are written into the register file when
+the step is accepted. New states are written as their row slot completes, after the last read of
+the old states.
 
 Schedule
 --------
 
-Cycle 0 is the clock edge at which the step is accepted. The schedule assumes ``state_ready`` is high.
+Cycles are counted as in the interface document, section Links, from the accepting edge.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
+==========  ===================================================================================
+Cycle       Action
+==========  ===================================================================================
+0           step accepted and registered, sources written
+1 to 5      directory compare (result in cycle 2), cache address, SRAM read, operand registers,
+            broadcast
+6 to 101    96 issue cycles
+102 to 105  drain, row slot ``s`` of all lanes completes in cycle ``102 + s`` and goes out as beat
+            ``s``
+==========  ===================================================================================
 
-   * - Cycle
-     - Action
-   * - 0
-     - step accepted and registered, sources written
-   * - 1 to 5
-     - directory compare (result in cycle 2), cache address, SRAM read, operand registers, broadcast
-   * - 6 to 101
-     - 96 issue cycles
-   * - 102 to 105
-     - drain, row slot ``s`` of all lanes completes in cycle ``102 + s``
-   * - 103 to 106
-     - beat ``s`` carries states ``4s`` to ``4s+3``
+The last beat leaves in cycle 106, ten cycles inside the latency limit of 96 + 20, and those cycles
+remain for retiming registers. One step is in flight at a time.
 
-The last beat leaves in cycle 106. The requirement is 96 array cycles plus 20, or 116 cycles, so 10
-cycles remain for retiming registers. One step is in flight at a time. ``step_ready`` is low from
-the accepting edge until the edge at which the last beat is transferred, so a new step can be
-accepted one cycle after the last beat at the earliest.
-
-The step takes the lanes in issue cycles 6 to 101 only. ``step_lane_hold`` is high in cycles 1 to
-101, so that a sequencer issue decided up to five cycles ahead cannot land in the step's window.
-The sequencer can use the other 104 cycles of a 200-cycle period. Cycles 1 to 5 that a shorter
-sequencer issue path leaves unused come out of the recompute margin.
+``step_lane_hold`` is high in cycles 1 to 101 of a computed step. The sequencer starts an issue four
+cycles before it reaches the lanes, so it stops starting new issues from cycle 2 and none lands in
+cycles 6 to 101. The sequencer has the other 104 cycles of a 200-cycle period. Cycles 1 to 5, which
+the hold covers although the step does not issue in them, come out of the recompute margin.
 
 Stale steps
 -----------
 
-A step whose pattern is not in a LIVE slot is stale. It is not computed. Its four beats carry the
-held states unchanged, with ``state_stale`` high on each of them, and it is counted in
-``STALE_COUNT``. A stale step can also start a refill, as described under Directory. A stale step
-meets the same latency bound as a computed one, but the cycles of its beats are not fixed.
+A step whose pattern is not in a LIVE slot is stale, and this includes a hit on a REJECTED slot. It
+is not computed and issues nothing. ``step_lane_hold`` drops after cycle 2 when the lookup does not
+hit LIVE, so the lanes go back to the recompute at once. The four beats carry the held states from
+the register file. Their timing, the miss request and the counters are given in the interface
+document, section Links.
 
 
 Directory
@@ -137,40 +140,27 @@ Directory
 Slots
 -----
 
-The directory holds 21 entries, one per cache slot. Each entry has a 16-bit key and one of the
-states below. The state codes are those read in the ``SLOT`` registers.
+The directory holds 21 entries, one per cache slot. Each entry has a 16-bit key and a state.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 10 75
+============  ===================================================================================
+State         Meaning
+============  ===================================================================================
+FREE          holds no key
+LIVE          Phi and Gamma for the key are in the cache, and steps with the key are computed
+REFILL        waiting for a fill or being recomputed, at most one entry
+PRELOAD       being written over AHB, at most one entry
+REJECTED      the key's matrix could not be computed, its steps stay stale and raise no request
+============  ===================================================================================
 
-   * - State
-     - Code
-     - Meaning
-   * - FREE
-     - 0
-     - holds nothing, key has no meaning
-   * - LIVE
-     - 1
-     - Phi and Gamma for the key are in the cache, steps with the key are computed
-   * - REFILL
-     - 2
-     - waiting for a fill or being recomputed, at most one entry
-   * - PRELOAD
-     - 3
-     - being written over AHB, at most one entry
-   * - REJECTED
-     - 4
-     - the key's matrix could not be computed, its steps stay stale and raise no request
-
-A key is held by at most one entry that is not FREE, so a lookup finds at most one match. With one
-REFILL and one PRELOAD entry, 19 entries remain for LIVE and REJECTED keys, and 20 when no preload
-is open.
+A key is held by at most one entry that is not FREE, because a preload that names a LIVE or
+REJECTED key takes that entry itself. With one REFILL and one PRELOAD entry, 19 entries remain for
+LIVE and REJECTED keys. The state codes and the register view are given in the interface document
+(register ``SLOT``).
 
 Replacement
 -----------
 
-A new REFILL or PRELOAD entry takes a FREE entry if one exists, the lowest index first. Otherwise it
+A new REFILL or PRELOAD entry takes the FREE entry with the lowest index. If no entry is FREE, it
 takes the least recently used entry among the LIVE and REJECTED ones (true LRU). An entry becomes
 most recently used when it is touched:
 
@@ -178,118 +168,72 @@ most recently used when it is touched:
 - it goes from REFILL to LIVE or to REJECTED,
 - a preload commit makes it LIVE.
 
-Entries enter LIVE or REJECTED only through a touch, so the LRU order after a reset does not decide
-a victim. When two touches fall in the same cycle their order is free.
+The age of each pair of entries is one register without reset. Ages are compared only between LIVE
+and REJECTED entries, and an entry always enters those states through a touch, so the order after a
+reset never decides a victim. A refill outcome and a lookup or commit can touch in the same cycle,
+and the lookup or commit then counts as the later touch. A lookup and an AHB operation never fall
+in one cycle, because the AHB operation waits while a lookup is under way.
 
-A slot that a step is reading is never evicted. The lookup compares in cycle 1 and registers its
-result, with the touch, in cycle 2. The directory orders a victim choice that overlaps those cycles
-after the lookup: either the lookup sees the slot's new state and the step is stale, or the slot is
-touched before the victim is chosen. Until the step ends at most two other entries can be touched
-(one refill outcome and one preload commit), so the slot stays among the three most recently used
-of at least 19 candidates, and a FREE entry would be taken before it anyway.
+A slot that a step reads is never evicted. A REFILL victim is chosen only in a lookup cycle, when
+the previous step has ended, and a PRELOAD victim never takes the slot of the last LIVE hit. A
+preload that names the key of a LIVE slot takes that slot even while a step reads it, and the
+interface document, section Requests that meet, gives the outcome.
 
 Lookup and miss rule
 --------------------
 
-The lookup result decides what a step does.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Key found in state
-     - Step outcome
-   * - LIVE
-     - computed, entry touched
-   * - REJECTED
-     - stale, entry touched, no request
-   * - REFILL or PRELOAD
-     - stale, no request
-   * - not found
-     - stale. If no REFILL entry exists and ``MISS_ENABLE`` is 1, the victim becomes REFILL with the
-       step's pattern as key and a miss request is raised. Otherwise nothing is recorded.
-
-Only one miss request is outstanding at a time. ``miss_valid`` is high with ``miss_pattern`` by the
-cycle in which the stale step's last beat is transferred, and holds until ``miss_ready``. The
-handshake is counted in ``MISS_COUNT``. Clearing ``MISS_ENABLE`` affects only later misses and
-withdraws no request. A REFILL entry whose fill never comes stays REFILL and blocks all other misses
-until a core reset.
+The step presents its pattern in cycle 1. The directory compares all 21 keys in that cycle, touches
+a LIVE or REJECTED hit, and registers the hit and slot for cycle 2. When the pattern is in no entry,
+no REFILL entry exists and ``MISS_ENABLE`` is 1, the victim becomes REFILL in the same cycle and the
+miss request is raised from the next. The outcome of each lookup at the ports is given in the interface document,
+section Links.
 
 Fill acceptance
 ---------------
 
-A fill is a header beat with its pattern in bits 15:0, then 192 data beats. ``fill_ready`` is high
-whenever the core is out of reset, so the engine never stalls a fill. A fill is a
-candidate when all of these hold at its header beat:
-
-- its pattern equals the key of the REFILL entry,
-- the miss request for that entry has been accepted by the netlist unit,
-- no fill has been kept for that entry yet.
-
-A candidate whose ``fill_last`` comes on beat 193 (data beat 191) is kept and goes to the recompute.
-A candidate of any other length ends the refill. Its ``fill_last`` came early, or was missing on
-beat 193 and the fill runs on to its own ``fill_last``. The REFILL entry becomes FREE, and the fill
-is counted in ``FILL_DISCARD_COUNT``. The slot is FREE at the latest in the cycle after the fill's
-last beat, and a later step with the same pattern raises a new miss.
-
-A fill that is not a candidate is consumed, counted in ``FILL_DISCARD_COUNT`` and changes nothing.
-This covers unsolicited fills, fills left over from before a core reset, a second fill for a slot
-that already has one, and a fill that arrives before its miss handshake. A fill left over from before
-a core reset that happens to match a new request for the same pattern is kept, which is harmless
-because its matrix belongs to that pattern.
+``eie_fill`` checks the header of every fill against the REFILL entry and decides whether the fill
+is kept. A kept fill is written into scratch as it arrives, and the norm bound is summed on the way.
+A fill that is not kept is consumed and never written to scratch, so a fill that outlives its
+request cannot land in the wrong slot. The keep rule and the outcome of every other fill are given
+in the interface document, section Links.
 
 Refill outcome
 --------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Outcome
-     - New state
-     - Also
-   * - recompute complete, all cache writes done
-     - LIVE
-     - touched
-   * - matrix rejected (``s`` above 6 or a value not finite)
-     - REJECTED
-     - touched, ``REJECT_COUNT`` counts it, ``LAST_SCALE`` reads 7
-   * - candidate fill of the wrong length
-     - FREE
-     - ``FILL_DISCARD_COUNT`` counts it
-
-A rejected matrix is detected by the end of its fill, so the entry becomes REJECTED right after the
-fill's last beat. ``CLEAR_REJECTED`` makes all REJECTED entries FREE and leaves the other entries
-alone. A core reset makes all entries FREE, withdraws any miss request and forgets any refill.
+A refill ends in one of three ways. A complete recompute makes the entry LIVE after every cache
+write is done. A matrix that is out of range makes it REJECTED at the end of its fill, before any
+recompute starts. A fill that meets the keep conditions at its header but has the wrong length
+makes it FREE. LIVE and REJECTED count as touches. ``CLEAR_REJECTED`` makes every REJECTED entry
+FREE, and a core reset makes every entry FREE, withdraws any miss request and forgets the refill.
 
 Preload
 -------
 
-Software can supply a slot itself. A write to ``PRELOAD_PATTERN`` opens a preload. The victim,
-chosen as above, becomes PRELOAD with the written key. The open is refused with an AHB ERROR if a
-preload is already open or the key is held by any entry in state LIVE, REFILL, PRELOAD or REJECTED.
-To replace a rejected key, software clears the rejected entries first. While open, the slot is
-written through ``WINDOW``, and a write to ``PRELOAD_COMMIT`` makes it LIVE and touches it.
+Software can supply a slot itself. A write to ``PRELOAD_PATTERN`` opens a preload, the slot is then
+written through ``WINDOW``, and a write to ``PRELOAD_COMMIT`` makes it LIVE and touches it. The open
+rule, the window rule and their ERROR cases are given in the interface document, section AHB-Lite
+slave.
 
 Protocol checking
 -----------------
 
-The directory, refill and preload protocol is model-checked in Murphi before ``eie_directory`` is
-written, with ``make model``. Two models cover it:
+The directory, refill and preload protocol is model-checked in Murphi with ``make model``, outside
+CI. Both models run with three slots and four patterns, the smallest size at which requests
+collide.
 
-- ``directory_messages`` holds the directory, the netlist unit, the sequencer and the AHB master as
-  message exchanges. A message that a state does not expect is an error.
-- ``directory_pipeline`` holds the step's lookup in cycle 2 and the directory's later writes, cycle
-  by cycle, with the stalls that this document states and no others.
+- ``formal/directory_protocol.m`` holds the directory, the netlist unit, the sequencer and the AHB
+  master as message exchanges. A message that a state does not expect is an error.
+- ``formal/directory_pipeline.m`` holds the step's lookup and the directory's later writes cycle by
+  cycle, with the stalls that this document states and no others.
 
-Both run at the smallest size at which requests collide. They check that no key is held twice,
-that a slot goes LIVE only with a matrix computed from its own key's fill, that a slot being read is
-not written, and that no request waits forever while the fill partner keeps answering.
+They check that no key is held twice, that a slot goes LIVE only with a matrix computed from its
+own key's fill, that a slot a step reads stays LIVE, and that a valid miss is not overtaken without
+bound while the netlist unit keeps answering.
 
 .. note::
 
-   The results of both models, what each one leaves out and the decisions they forced are to be
-   entered here from the model runs (``make model``).
+   Findings of the Murphi models: the results of both runs, what each model leaves out and the
+   decisions they forced are entered here from ``make model``.
 
 
 Recompute
@@ -303,19 +247,17 @@ The fill carries the top 16 rows of the step-scaled augmented matrix::
    M = h [[A, B],
           [0, 0]]
 
-as 384 FP32 values in row order. Value index ``i = 24 r + c`` holds row ``r`` (0 to 15) and column
-``c`` (0 to 23), with columns 0 to 15 from ``hA`` and columns 16 to 23 from ``hB``. Data beat ``j``
-carries value ``2j`` in bits 31:0 and value ``2j+1`` in bits 63:32. The same index is used for each
-working matrix and for the ``WINDOW`` registers.
+as 384 FP32 values in value-index order (interface document, section Links), with columns 0 to 15
+from ``hA`` and columns 16 to 23 from ``hB``. Every working matrix uses the same index.
 
 Structure
 ---------
 
 The lower rows of ``M`` are zero, so each power ``M^k`` with ``k >= 1`` keeps that form, and a
 product needs only a 16 x 16 block times a 16 x 24 block, which is 6,144 multiply-adds. We write a
-top block as ``[Xa | Xb]``. The matrices V and X also carry I in their lower right block. That term is
-supplied through the addend at no cost, so a square is ``[Xa Xa | Xa Xb + Xb]``. W commutes with M,
-so ``U = W M = [Wa A | Wa B]`` needs only the left block of W.
+top block as ``[Xa | Xb]``. V and X also carry I in their lower right block. That term is supplied
+through the addend at no cost, so a square is ``[Xa Xa | Xa Xb + Xb]``. W commutes with M, so
+``U = W M = [Wa A | Wa B]`` needs only the left block of W.
 
 The lower rows of ``D = V - U`` and ``N = V + U`` are ``[0 | I]``, so the top block of
 ``D^-1 N`` is::
@@ -329,40 +271,35 @@ elimination needs no pivoting.
 Operation order
 ---------------
 
-``fma(a, b, c)`` is ``a * b + c`` with one rounding, as defined under Numerics. The steps below are
-the reference. The model and the RTL perform these operations with the same operands and the same
-accumulation order, and agree bit for bit. Matrices are 16 x 24 top blocks unless stated.
+``fma(a, b, c)`` is ``a * b + c`` with one rounding, as defined under Numerics. The model and the RTL
+perform the steps below with the same operands and the same accumulation order, and agree bit for
+bit. Matrices are 16 x 24 top blocks unless stated. A negation is a flip of the sign bit, so
+``-(+0)`` is ``-0``.
 
-1. Norm bound, while the fill arrives. For each value with biased exponent ``E`` and top three
-   mantissa bits ``m3``, a term is formed:
+1. Norm bound, while the fill arrives. Each value with biased exponent ``E`` and top three mantissa
+   bits ``m3`` gives a term in units of ``2^-27``:
 
-   .. list-table::
-      :header-rows: 1
-      :widths: 35 65
+   ==================  ==========================================
+   Exponent            Term
+   ==================  ==========================================
+   ``E = 255``         reject, value not finite
+   ``E >= 134``        reject, magnitude at least 128
+   ``E = 0``           0
+   ``1 <= E < 103``    1
+   otherwise           ``(9 + m3) << (E - 103)``
+   ==================  ==========================================
 
-      * - Exponent
-        - Term
-      * - ``E = 255``
-        - reject, value not finite
-      * - ``E >= 134``
-        - reject, magnitude at least 128
-      * - ``E = 0``
-        - 0
-      * - ``1 <= E < 103``
-        - 1
-      * - otherwise
-        - ``(9 + m3) << (E - 103)``
+   The terms are summed per column over the 16 rows. ``B`` is the largest of the 24 column sums,
+   and ``s`` is the smallest ``s >= 0`` with ``B <= 2^(27 + s)``. A matrix with ``s`` above 6 is
+   rejected.
 
-   The terms are summed per column over the 16 rows, in unsigned integers of at least 39 bits.
-   ``B`` is the largest of the 24 column sums, and ``s`` is the smallest ``s >= 0`` with
-   ``B <= 2^(27+s)``. If ``s`` is above 6 the matrix is rejected. A zero matrix gives ``s = 0``.
-
-   The term is the value's magnitude rounded up on three mantissa bits, in units of ``2^-27``, so
-   the bound is at most 12.5% above the true 1-norm. A matrix with a norm up to 56 is always accepted,
-   and one above 64 is always rejected. Values below ``2^-24`` count as one unit, which can leave
-   the bound up to ``2^-20`` below the true norm. That only matters for a norm within ``2^-20`` of
-   a power of two, where it may choose one squaring fewer, and we accept it. The ``E >= 134`` reject
-   keeps the sum width bounded. Such a value would fail the norm test anyway.
+   The term is the magnitude rounded up on three mantissa bits, so the bound is at most 12.5% above
+   the true 1-norm. A matrix with a norm up to 56 is always accepted, one above 64 is always
+   rejected, and a single value up to 63.99 is accepted with ``s = 6``. The exact column sums need
+   at least 39 bits. A value below ``2^-24`` counts as one unit, which can leave the bound up to
+   ``2^-20`` below the true norm and choose one squaring fewer for a norm that close to a power of
+   two, which we accept. The ``E >= 134`` reject is redundant with the reject for ``s`` above 6, and
+   we keep it.
 
 2. Scale. For all 384 values, ``M[i] = fma(Mraw[i], 2^-s, +0)``. This pass always runs, also for
    ``s = 0``.
@@ -388,6 +325,10 @@ accumulation order, and agree bit for bit. Matrices are 16 x 24 top blocks unles
           acc = (c == r) ? c1 : +0
           acc = fma(c3, M2[r][c], acc)
           acc = fma(c5, M4[r][c], acc)
+
+   The right block of V (columns 16 to 23) is not read by the solve. It is computed all the same,
+   to keep the reviewed operation order and count, at a known cost of 384 multiply-adds (96
+   cycles).
 
 5. Odd part. ``U = Wa M`` by the product rule of step 3 with ``X = Wa``, addend +0, over
    ``c = 0 .. 23``.
@@ -428,40 +369,23 @@ accumulation order, and agree bit for bit. Matrices are 16 x 24 top blocks unles
 
 The last squaring writes each lane's rows straight into the lane's cache macros in the REFILL slot.
 When ``s`` is 0, the row scaling and elimination of the last pivot do so instead. The slot becomes
-LIVE only after all writes are complete. A zero matrix gives ``X = I`` exactly, so Phi is I and Gamma
-is zero.
+LIVE only after all writes are complete. A zero matrix gives ``X = I`` exactly, so Phi is I and
+Gamma is zero.
 
 Pade coefficients
 -----------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 30 50
-
-   * - Coefficient
-     - Value
-     - FP32
-   * - c0
-     - 1
-     - ``0x3f800000``
-   * - c1
-     - 1/2
-     - ``0x3f000000``
-   * - c2
-     - 5/44
-     - ``0x3de8ba2f``
-   * - c3
-     - 1/66
-     - ``0x3c783e10``
-   * - c4
-     - 1/792
-     - ``0x3aa57eb5``
-   * - c5
-     - 1/15840
-     - ``0x3884655e``
-   * - c6
-     - 1/665280
-     - ``0x35c9bf09``
+===========  ==========  ==============
+Coefficient  Value       FP32
+===========  ==========  ==============
+c0           1           ``0x3f800000``
+c1           1/2         ``0x3f000000``
+c2           5/44        ``0x3de8ba2f``
+c3           1/66        ``0x3c783e10``
+c4           1/792       ``0x3aa57eb5``
+c5           1/15840     ``0x3884655e``
+c6           1/665280    ``0x35c9bf09``
+===========  ==========  ==============
 
 Each pattern is the value rounded to nearest even. The constants -1.0, 1.0 and 2.0 of steps 6 and 7
 are ``0xbf800000``, ``0x3f800000`` and ``0x40000000``, and ``2^-s`` has biased exponent ``127 - s``
@@ -470,65 +394,46 @@ and a zero mantissa.
 Reciprocal seed
 ---------------
 
-For a pivot ``d`` with sign ``sgn``, biased exponent ``E`` in 1 to 252 and mantissa ``m``, the index
-``i`` is the top six bits of ``m``. The seed has the sign of ``d``, biased exponent ``253 - E`` and
-mantissa ``f[i] << 15``, where::
+For a pivot ``d`` with biased exponent ``E`` in 1 to 252, the index ``i`` is the top six bits of the
+mantissa. The seed has the sign of ``d``, biased exponent ``253 - E`` and mantissa ``f[i] << 15``,
+where::
 
    f[i] = round(256 * (2 / (1 + (2i + 1) / 128) - 1))
 
-rounded half up (no entry is a tie). A pivot with ``E = 0``, ``E >= 253`` or a non-finite value gets
-the canonical NaN as its seed, and the result then holds NaN. The table, for ``i = 0 .. 63``::
+No entry is an exact half. A pivot with ``E = 0``, ``E >= 253`` or a non-finite value gets the
+canonical NaN as its seed, and the result then holds NaN. The table, for ``i = 0 .. 63``::
 
    252 244 237 229 222 215 209 202 196 190 184 178 172 167 161 156
    151 146 141 136 132 127 123 118 114 110 106 102  98  94  91  87
     84  80  77  73  70  67  64  61  58  55  52  49  46  43  41  38
     35  33  30  28  25  23  21  18  16  14  11   9   7   5   3   1
 
-The seed is within about 0.4% of ``1/d``, and the two Newton steps bring the error below FP32
-rounding.
+The seed is within 0.85% of ``1/d``, and after the two Newton steps ``|y d - 1| < 2.5 x 2^-24``.
 
 Cycle budget
 ------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Phase
-     - Multiply-adds
-     - Cycles at 4 lanes
-   * - scale pass
-     - 384
-     - 96
-   * - M2, M4, M6 (3 x 6,144)
-     - 18,432
-     - 4,608
-   * - V (384 x 3) and Wa (256 x 2)
-     - 1,664
-     - 416
-   * - U
-     - 6,144
-     - 1,536
-   * - G (256 + 256 + 128)
-     - 640
-     - 160
-   * - Gauss-Jordan, 16 pivots
-     - 8,128
-     - 2,032
-   * - six squarings (6 x 6,144)
-     - 36,864
-     - 9,216
-   * - total
-     - 72,256
-     - 18,064
+======================================  =============  =================
+Phase                                   Multiply-adds  Cycles at 4 lanes
+======================================  =============  =================
+scale pass                              384            96
+M2, M4, M6 (3 x 6,144)                  18,432         4,608
+V (384 x 3) and Wa (256 x 2)            1,664          416
+U                                       6,144          1,536
+G (256 + 256 + 128)                     640            160
+Gauss-Jordan, 16 pivots                 8,128          2,032
+six squarings (6 x 6,144)               36,864         9,216
+total                                   72,256         18,064
+======================================  =============  =================
 
 Pivot ``p`` costs 4 multiply-adds for its reciprocal and ``16 (39 - p)`` for row scaling and
-elimination, which sums to ``64 + 16 x 504 = 8,128`` over the 16 pivots.
+elimination, which sums to ``64 + 16 x 504 = 8,128`` over the 16 pivots. The V row includes the 384
+multiply-adds of its unused right block.
 
-With one step per 200 cycles the step uses 96 issue cycles, so the lanes are idle for 104 cycles of
-each period, or 20,800 cycles in 40,000. The recompute must use 18,064 of them, 87%. That leaves
-2,736 cycles, about 13 per step period, for preemption, phase barriers, the serial reciprocal chain
-of each pivot and macro conflicts. To stay inside that margin:
+With one step per 200 cycles the lanes are idle for 104 cycles of each period, or 20,800 cycles in
+40,000. The recompute must use 18,064 of them, 87%. That leaves 2,736 cycles, about 13 per step
+period, for preemption, phase barriers, the serial reciprocal chain of each pivot and macro
+conflicts. To stay inside that margin:
 
 - a step preempts the recompute without draining it, because each lane keeps its four partial sums
   in the accumulator context,
@@ -536,8 +441,10 @@ of each pivot and macro conflicts. To stay inside that margin:
 - each pivot's reciprocal chain starts as soon as its diagonal value is final and overlaps the rest
   of the previous pivot's elimination.
 
-Recompute time counts from the fill's last beat to the first step that hits the new slot. It must
-be within 40,000 cycles for six squarings with steps arriving every 200 cycles.
+.. note::
+
+   The scratch layout and the measured recompute cycles of each phase are given in the document
+   Recompute schedule.
 
 
 Numerics
@@ -561,22 +468,26 @@ cycle ``t + 4``.
 Accuracy
 --------
 
-The reference model also computes ``expm`` of the augmented matrix in float64. For each case the
-error is the largest element difference between the FP32 ``[Phi | Gamma]`` and the float64 result,
-divided by the larger of 1 and the largest element of the float64 result. The cases are the scalar
-and 16 x 8 cases of the model tests, with scales ``s = 0`` to 6.
+The exact value of a fill is the float64 exponential of its augmented matrix, formed from the FP32
+fill values with subnormals read as zero. Over the 384 values of ``[Phi | Gamma]`` the FP32 result
+``X`` of an accepted fill must meet::
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
+   |X - exp| <= 2^(s - 19) x max(1, largest |element| of the exact [Phi | Gamma])
 
-   * - Quantity
-     - Bound
-   * - error of ``[Phi | Gamma]`` against float64 ``expm``
-     - **pending: from the reference model's measurement**
+The reference model's accuracy test (``test_accuracy_bound``) holds every accepted case to this
+bound. It measured about 17,000 cases: passive RLC networks and random dense matrices of sizes 1 to
+16 and norms 0.01 to 56, with stiff and non-normal sets.
 
-The bound is set from the measurement with margin, and the model tests and the bench hold the FP32
-results to it.
+=========================================  =========================================
+Case                                       Worst error against the bound
+=========================================  =========================================
+all cases (a random dense matrix, s = 6)   4.1e-5 against 1.22e-4 (34%)
+passive RLC networks                       13% of the bound
+s = 0                                      5.1e-7 against 1.9e-6 (27%)
+=========================================  =========================================
+
+In the model tests that run on every landing the same test covers 24 generated cases and the
+committed vectors.
 
 
 Memories
@@ -585,15 +496,15 @@ Memories
 All 22 macros are ``fakeram_256x64``: 256 words of 64 bits, one read-write port, 16.72 x 42.0 um,
 all signal pins on the left edge on M4, obstruction on M1 to M4. The Liberty view is typical only,
 with 218 ps clock to output and 50 ps setup and hold. Sign-off derates it by 10%, and timing
-figures that use it are estimates.
+figures that use it are estimates. Cache and scratch contents have no reset.
 
 SRAM wrapper
 ------------
 
-``eie_sram`` presents an address in cycle ``t``, which the macro samples at the edge ending ``t``,
-and gives registered read data in cycle ``t + 2``. The kit model drives X on ``rd_out`` after a
-cycle with ``ce_in`` low, so the wrapper captures ``rd_out`` only in the cycle after a read and holds
-it otherwise. Nothing else uses ``rd_out``. The kit's behavioural model ORs write data into the old
+``eie_sram`` takes an address in cycle ``t``, which the macro samples at the edge ending ``t``, and
+gives registered read data in cycle ``t + 2``. The kit model drives X on ``rd_out`` after a cycle
+with ``ce_in`` low, so the wrapper captures ``rd_out`` only in the cycle after a read and holds it
+otherwise. Nothing else uses ``rd_out``. The kit's behavioural model ORs write data into the old
 word, so our simulations use a plain-write model of the macro, and sign-off uses the kit's models.
 
 Cache
@@ -603,27 +514,28 @@ Lane ``l`` owns macros ``4l`` to ``4l+3`` and stores rows ``l``, ``l+4``, ``l+8`
 ``[Phi | Gamma]`` for each slot, 96 values or 48 words per slot. Word ``w = 2k + h`` (column ``k``
 from 0 to 23, ``h`` 0 or 1) holds:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Bits
-     - Value
-   * - 31:0
-     - ``P[l + 8h][k]`` (row slot ``2h``)
-   * - 63:32
-     - ``P[l + 8h + 4][k]`` (row slot ``2h + 1``)
+=======  ==================================================
+Bits     Value
+=======  ==================================================
+31:0     ``P[l + 8h][k]`` (row slot ``2h``)
+63:32    ``P[l + 8h + 4][k]`` (row slot ``2h + 1``)
+=======  ==================================================
 
 Word ``w`` of slot ``n`` (0 to 20) is at address ``12 n + w / 4`` of macro ``4l + w % 4``. The 21
-slots use addresses 0 to 251, and 252 to 255 are unused. So value index ``i = 24 r + c`` of slot ``n``
-is in macro ``4 (r % 4) + (2c + h) % 4`` at address ``12 n + (2c + h) / 4``, with ``h = (r / 4) / 2``,
-in the low half when ``(r / 4)`` is even and in the high half otherwise.
+slots use addresses 0 to 251, and 252 to 255 are unused. So value index ``i = 24 r + c`` of slot
+``n`` is in macro ``4 (r % 4) + (2c + h) % 4`` at address ``12 n + (2c + h) / 4``, with
+``h = (r / 4) / 2``, in the low half when ``r / 4`` is even and in the high half otherwise.
 
 A step reads one word every second cycle per lane, word ``w`` in cycle ``2 + 2w``, so each macro is
-read once in eight cycles. At each macro the step read has priority over a refill write, and a
-refill write over an AHB access. A step read is never refused. The three requesters use different
-slots (LIVE, REFILL and PRELOAD), so the priority changes only when a write lands, never what a
-read returns. An AHB write of one 32-bit value is a read-modify-write of its 64-bit word.
+read once in eight cycles. Arbitration works per cycle:
+
+- a step read has priority over everything and is never refused,
+- a refill write waits (``write_ready`` low) only when the step reads the same macro in that cycle,
+- an AHB window access waits while its lane has a step read or a refill write in that cycle.
+
+An AHB window write replaces one 32-bit half of a 64-bit word, so it is a read of the word followed
+by a write. Refill and preload never use the same slot, so no lock is held between the read and the
+write.
 
 Scratch
 -------
@@ -631,12 +543,7 @@ Scratch
 A working matrix is a 16 x 24 block, 384 values or 192 words, so eight of them fill the six macros
 (1,536 words). Each matrix is striped so that the operand reads and the result writes of a product
 never need the same macro in one cycle. The G system of step 6 is 16 x 40 and takes the space of
-two matrices.
-
-.. note::
-
-   The scratch word map is fixed by ``eie_scratch`` and is to be entered here when that unit is
-   written.
+two matrices. The word map is given in the document Recompute schedule.
 
 
 Floorplan
@@ -653,45 +560,31 @@ cells after scan insertion and repair, the core needs::
    width  = sqrt(1.5 x 42,498) = 252.5 um
    height = width / 1.5        = 168.3 um
 
-We plan with a core of 252 x 168 um (42,336 um2, 54.2%). The outline is fixed at RTL freeze from
-the measured cell area by the same rule. The macro rows and the east block keep their sizes, a change
-of width goes to the west strip and the gaps in the cache rows, and a change of height goes to the
-centre band.
+We plan with a core of 252 x 168 um (42,336 um2, 54.2%). The first synthesis already gives
+8,110 um2 of cells before scan and repair, above this estimate. The outline is fixed at RTL freeze
+from the measured cell area by the same rule. The macro rows and the east block keep their sizes, a
+change of width goes to the west strip and the gaps in the cache rows, and a change of height goes
+to the centre band.
 
 Regions
 -------
 
 Coordinates are in um from the lower left corner of the core.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 22 56
-
-   * - Region
-     - Extent
-     - Contents
-   * - west strip
-     - x 0 to 28, full height
-     - step and state port registers, ``eie_step``, ``eie_directory``, ``eie_regfile``, and
-       ``eie_ahb`` at the south end
-   * - north cache row
-     - x 28 to 200, y 126 to 168
-     - eight cache macros of lanes 0 and 1
-   * - south cache row
-     - x 28 to 200, y 0 to 42
-     - eight cache macros of lanes 2 and 3
-   * - centre band
-     - x 28 to 200, y 42 to 126
-     - lanes 0 and 1 in the north half, lanes 2 and 3 in the south half, each next to its macros
-   * - east logic column
-     - x 200 to 212, full height
-     - ``eie_sequencer`` and scratch control
-   * - east macros
-     - x 212 to 252, y 0 to 126
-     - six scratch macros, two columns of three
-   * - fill area
-     - x 212 to 252, y 126 to 168
-     - fill receiver and norm bound, under the fill pins
+=================  ============================  ==================================================
+Region             Extent                        Contents
+=================  ============================  ==================================================
+west strip         x 0 to 28, full height        step and state port registers, ``eie_step``,
+                                                 ``eie_directory``, ``eie_regfile``, and ``eie_ahb``
+                                                 at the south end
+north cache row    x 28 to 200, y 126 to 168     eight cache macros of lanes 0 and 1
+south cache row    x 28 to 200, y 0 to 42        eight cache macros of lanes 2 and 3
+centre band        x 28 to 200, y 42 to 126      lanes 0 and 1 in the north half, lanes 2 and 3 in
+                                                 the south half, each next to its macros
+east logic column  x 200 to 212, full height     ``eie_sequencer`` and scratch control
+east macros        x 212 to 252, y 0 to 126      six scratch macros, two columns of three
+fill area          x 212 to 252, y 126 to 168    fill receiver and norm bound, under the fill pins
+=================  ============================  ==================================================
 
 The cache macros stand upright in mirrored pairs. The left macro of a pair is mirrored (``MY``) and
 the right one is not, so the pins of both face one shared channel of 6 um. A pair is
@@ -704,14 +597,32 @@ north and south core edges. Each macro keeps a 2 um halo, so the band between th
 ``168 - 2 x 42 - 2 x 2 = 80 um`` tall for standard cells.
 
 The east macros form one mirrored pair of columns with a 6 um channel, 39.44 um wide, flush with the
-east and south edges. The logic column of 12 um between them and the band keeps about 10 um for
-cells after the halos. Stacked, the three macros take 126 um, which leaves the fill area at the top
-of the east block.
+east and south edges. The 12 um logic column between them and the band keeps about 10 um for cells
+after the halos. Stacked, the three macros take 126 um, which leaves the fill area at the top of the
+east block.
 
 Each cache channel carries the 278 signal pins of its pair (64 read data, 64 write data, 8 address,
 write enable, chip enable and clock per macro). In 6 um the vertical layers give 166 M3 tracks, 125
 M5 tracks and 62 unreserved M7 tracks, 353 in all, and wires can also leave over the macros on M5 to
 M7. The channels are kept free of standard cells.
+
+Instances
+---------
+
+Scripts find these instances by name.
+
+===================================================  ===================================================
+Instance                                             Use
+===================================================  ===================================================
+``u_cache.g_macro[0..15].u_sram.macro``              cache macros, macros ``4l`` to ``4l+3`` for lane
+                                                     ``l``
+``u_scratch.g_macro[0..5].u_sram.macro``             scratch macros
+``u_cache.u_clock_gate.gate``                        clock gate of the cache
+``g_lane[0..3].u_lane.gate.gate``                    clock gate of each lane
+``u_directory.gate.gate``                            clock gate of the directory
+``u_sequencer.u_clock_gate.gate``                    clock gate of the sequencer
+``u_scratch.u_clock_gate.gate``                      clock gate of the scratch
+===================================================  ===================================================
 
 Pins
 ----
@@ -719,35 +630,19 @@ Pins
 Signal pins are placed on M4 on the west edge and on M5 on the north and south edges, at the
 ASAP7 pitch of 48 nm on both layers.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 40 10 38
-
-   * - Edge
-     - Ports
-     - Pins
-     - Placement
-   * - west
-     - step link (274), state link (132)
-     - 406
-     - in bit order over the full height, step link in the south half, state link in the north half,
-       one pin in about 8 tracks
-   * - north
-     - fill link (67), miss link (18)
-     - 85
-     - over the east block, x 200 to 252, about 0.6 um apart
-   * - north
-     - ``clk``, ``rst_n``
-     - 2
-     - at the centre of the edge, near the root of the clock tree
-   * - south
-     - AHB-Lite with ``hclk`` and ``hresetn``
-     - 97
-     - under the west strip, x 0 to 28
-   * - south
-     - scan (66)
-     - 66
-     - under the east block, x 200 to 252
+======  ===================================  =====  ===============================================
+Edge    Ports                                Pins   Placement
+======  ===================================  =====  ===============================================
+west    step link (274), state link (132)    406    in bit order over the full height, step link in
+                                                    the south half, state link in the north half,
+                                                    one pin in about 8 tracks
+north   fill link (67), miss link (18)       85     over the east block, x 200 to 252, about 0.6 um
+                                                    apart
+north   ``clk``, ``rst_n``                   2      at the centre of the edge, near the root of the
+                                                    clock tree
+south   AHB-Lite with ``hclk``, ``hresetn``  97     under the west strip, x 0 to 28
+south   scan                                 66     under the east block, x 200 to 252
+======  ===================================  =====  ===============================================
 
 The block has 656 signal pins. The supply pins are the M9 straps.
 
@@ -763,31 +658,16 @@ M8 and M9 carry only power. The buses that must cross macros use M5 to M7.
 Power grid
 ==========
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 15 70
-
-   * - Layer
-     - Direction
-     - Use
-   * - M1, M2
-     - horizontal
-     - rails on each standard cell row
-   * - M5
-     - vertical
-     - straps over the logic, dropping to the macros' M4 supply pins where they cross a macro
-   * - M6
-     - horizontal
-     - straps over the logic
-   * - M7
-     - vertical
-     - narrow straps on unreserved tracks only
-   * - M8
-     - horizontal
-     - mesh
-   * - M9
-     - vertical
-     - mesh, whose straps are the block's supply pins
+=======  ===========  ==========================================================================
+Layer    Direction    Use
+=======  ===========  ==========================================================================
+M1, M2   horizontal   rails on each standard cell row
+M5       vertical     straps over the logic, dropping to the macros' M4 supply pins
+M6       horizontal   straps over the logic
+M7       vertical     narrow straps on unreserved tracks only
+M8       horizontal   mesh
+M9       vertical     mesh, whose straps are the block's supply pins
+=======  ===========  ==========================================================================
 
 The static drop must stay within 3% of the supply on each rail at the typical corner, which is
 21 mV at 0.7 V. The analysis adds 2.5 mW for each SRAM, 55 mW for the 22. The cell power is taken
@@ -799,36 +679,28 @@ have about 0.15 ohm. The 3% is this level's share, and the chip's drop to the M9
 Clocks
 ======
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 15 15 55
-
-   * - Clock
-     - Functional
-     - Scan shift
-     - Drives
-   * - ``clk``
-     - 1.25 ns
-     - 10 ns
-     - the datapath, the directory, all memories and the core side of the AHB crossing
-   * - ``hclk``
-     - 2.5 ns
-     - 10 ns
-     - the AHB slave only
+========  ==========  ==========  ===============================================================
+Clock     Functional  Scan shift  Drives
+========  ==========  ==========  ===============================================================
+``clk``   1.25 ns     10 ns       the datapath, the directory, all memories and the core side of
+                                  the AHB crossing
+``hclk``  2.5 ns      10 ns       the AHB slave only
+========  ==========  ==========  ===============================================================
 
 The two clocks are asynchronous. Setup uncertainty is 38 ps on ``clk`` and 75 ps on ``hclk``, and
-hold uncertainty is 8 ps on both. Paths between the domains go only through ``eie_sync`` or through
-payload registers that are held stable while a handshake toggle crosses, and they are bounded by a
-maximum delay of 1.25 ns instead of being timed as synchronous paths.
-
-The ``clk`` tree is rooted at its pin in the middle of the north edge and balanced over the whole
-core. The ``hclk`` tree serves only the AHB slave at the south end of the west strip.
+hold uncertainty is 8 ps on both. The ``clk`` tree is rooted at its pin in the middle of the north
+edge and balanced over the whole core. The ``hclk`` tree serves only the AHB slave at the south end
+of the west strip.
 
 One AHB access crosses at a time. The slave loads the address, direction and write data into
-registers and toggles a request, which reaches the core through a two-flop synchronizer. The core
-performs the access, loads the read data and response into registers and toggles an acknowledge
-back. Payload, read data and response registers have no reset and change only when a new handshake
-loads them.
+registers and toggles a request, which reaches the core through ``eie_sync``. The core performs the
+access, loads the read data and response into registers and toggles an acknowledge back. The
+payload, read data and response registers have no reset and change only when a new handshake loads
+them. Paths between the domains go only through ``eie_sync`` or from these held registers, and are
+bounded by a maximum delay of 1.25 ns instead of being timed as synchronous paths.
+
+``eie_sync`` is two flops without reset. Its source must be a flop of the other domain, and the
+minimum reset length flushes it.
 
 Clock gates
 -----------
@@ -858,77 +730,57 @@ Resets
 
 ``rst_n`` resets the core domain and ``hresetn`` the AHB domain. Both are active low and
 asynchronous at the pins. ``eie_reset_sync`` registers each one through two flops, for assertion as
-well as release, and its output ``rst`` is the synchronous, active-high reset of all flops in the
-domain that need one. ASAP7 has no scan flop with an asynchronous reset, which is why the resets are
-synchronous. Datapath pipeline registers, SRAM data and the crossing payload and read data
-registers have no reset.
+well as release, and its output ``rst`` is the synchronous, active-high reset of every flop in the
+domain that needs one. ASAP7 has no scan flop with an asynchronous reset, which is why the resets
+are synchronous. In ``scan_mode`` the output is the raw reset pin, inverted. Datapath pipeline
+registers, SRAM contents and the crossing's payload and read data registers have no reset.
 
-Each domain also receives a two-flop synchronized copy of the other domain's ``rst``. Each valid and
-ready output is gated by its domain's registered ``rst``, so no port completes a handshake at an edge
-at which the logic behind it takes the reset. ``ahb_hreadyout`` is high in reset. In ``scan_mode``
-the synchronizer output follows the reset pin directly.
+The core's ``rst`` is copied into the ``hclk`` domain through ``eie_sync`` inside ``eie_ahb``. No
+core unit needs a copy of the AHB reset. Each valid and ready output is gated by its domain's
+registered ``rst``, so no port completes a handshake at an edge at which the logic behind it takes
+the reset. What each link partner and the bus see is given in the interface document, section
+Resets.
 
 Core reset alone
 ----------------
 
-- The directory is all FREE, states and sources are +0, counters are 0, ``CONTROL`` and
-  ``WINDOW_SLOT`` return to their reset values and the sequencer is idle.
-- A step in flight is dropped. The step partner sees ``step_ready`` low during reset and no further
-  beats of that step.
-- A miss request is withdrawn (``miss_valid`` low), and a fill in progress is dropped with
-  ``fill_ready`` low during reset.
-- While the AHB slave sees the core in reset, every access except to ``ID`` ends with ERROR. An
-  access already crossing when the reset hits ends with OKAY and data read before the reset, or with
-  ERROR. The interface document gives the rules.
-- Cache and scratch contents are kept but unreachable, because all slots are FREE.
+The directory becomes all FREE, and the states, sources, counters,
+``CONTROL``, ``WINDOW_SLOT`` and ``LAST_SCALE`` return to their reset values, and the sequencer
+goes idle. A step in flight, a miss request and a fill in progress are dropped. The core answers a
+crossing request that is open during reset with ERROR and sets its acknowledge equal to the request,
+so the handshake is clear when the reset ends. Cache and scratch contents are kept.
 
 AHB reset alone
 ---------------
 
-- The AHB slave's state is cleared and an access in flight is dropped. The bus is in reset, so the
-  master sees no response.
-- A core-side request left by that access is completed and its acknowledge is ignored, so a write
-  that had reached the core may or may not take effect.
-- The core keeps running. Steps, refills, registers and counters are untouched.
+The AHB slave goes idle and an access in flight gets no response. The request toggle keeps its
+value, so a request that the core still holds is completed there and its acknowledge ends the wait
+of the next access. The toggle is cleared only while the core is in reset as well. A request that
+the cleared toggle then seems to raise carries a tag that no longer matches, and the core
+acknowledges it without an access. The core keeps running.
 
 Minimum lengths
 ---------------
 
 Each reset must be held low for at least 16 ``hclk`` periods (40 ns) in functional mode, with both
-clocks running. Before it
-ends, the reset must have reached the other domain through its synchronized copy, and that domain
-must have cleared its half of the crossing handshake, or a stale toggle would look like a new request
-or acknowledge. The longest chain, with each synchronizer taking an asynchronous arrival plus two
-edges:
+clocks running. The longest chain is a core reset together with an AHB reset, because the cleared
+request toggle must reach the core before the core leaves reset. Each synchronizer is taken as an
+asynchronous arrival plus two edges.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
+==============================================================  =========
+Step                                                            Time
+==============================================================  =========
+``rst_n`` reaches the core's ``rst``                            3.75 ns
+``rst`` reaches the ``hclk`` domain                             7.5 ns
+the slave clears its request toggle                             2.5 ns
+the cleared toggle reaches the core, which acknowledges it      3.75 ns
+total                                                           17.5 ns
+==============================================================  =========
 
-   * - Step
-     - ``rst_n``
-     - ``hresetn``
-   * - own synchronizer asserts ``rst``
-     - 3.75 ns
-     - 7.5 ns
-   * - the other domain's copy asserts
-     - 7.5 ns
-     - 3.75 ns
-   * - the other domain clears its half of the handshake
-     - 2.5 ns
-     - 1.25 ns
-   * - the cleared toggle settles in the first domain's synchronizer
-     - 3.75 ns
-     - 7.5 ns
-   * - total
-     - 17.5 ns
-     - 20 ns
+``hresetn`` alone needs only its own synchronizer, 7.5 ns, because the core completes any open
+request. 40 ns is more than twice the longest chain, and it also flushes every ``eie_sync``. The
+release order of the two resets is free, and both may be asserted together.
 
-40 ns covers both with a factor of two. A flop takes the synchronous reset at the first edge with
-``rst`` high, and a gated flop one edge later, so the pipelines need no more. The release order of
-the two resets is free, and both may be asserted together. A core-side request left over from an AHB
-reset can still be completing after ``hresetn`` is released (a ``STATE`` access held behind a step,
-for example). The first new access then waits for it.
 
 Scan
 ====
@@ -940,7 +792,8 @@ ASAP7's scan flop has only a QN output, so the chains invert, and a chain's outp
 inverted once per flop.
 
 The ``clk`` chains are balanced to the core flop count divided by 31. 31 chains of 600 give room for
-18,600 core flops, well above our estimate. The hclk domain holds a few hundred flops.
+18,600 core flops, and the first synthesis has about 10,600 flops in all. The hclk domain holds a
+few hundred flops.
 
 Reset synchronizers are bypassed by ``scan_mode``, and no chain ends on the first stage of a
 synchronizer. ``scan_en`` is also the test enable of all clock gates. In shift mode both clocks run
@@ -980,24 +833,16 @@ Performance figures
 
 The testbench's sustained workload run prints three figures.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 58 20
-
-   * - Figure
-     - Definition
-     - Limit
-   * - ``step_period``
-     - cycles between accepted steps in the run
-     - at most 200
-   * - ``step_latency``
-     - cycles from the accepting edge of a computed step to the edge of its last beat, with
-       ``state_ready`` high
-     - at most 116
-   * - ``recompute_cycles``
-     - cycles from the edge of a kept fill's last beat to the accepting edge of the first step that
-       hits the new slot, with six squarings
-     - at most 40,000
+======================  ===========================================================  ============
+Figure                  Definition                                                   Limit
+======================  ===========================================================  ============
+``step_period``         cycles between accepted steps in the run                     at most 200
+``step_latency``        cycles from the accepting edge of a computed step to the     at most 116
+                        edge of its last beat, with ``state_ready`` high
+``recompute_cycles``    cycles from the edge of a kept fill's last beat to the       at most
+                        accepting edge of the first step that hits the new slot,     40,000
+                        with six squarings
+======================  ===========================================================  ============
 
 During the measured recompute each step must hit a LIVE slot and be computed, so the lanes are
 really busy. The run polls the slot's state over AHB and switches the step pattern to the new one at

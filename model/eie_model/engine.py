@@ -189,6 +189,7 @@ class Engine:
             self.last_scale = result.scale
         else:
             self.entries[index].state = REJECTED
+            self.last_scale = 7
             self.count('reject')
         self.touch(index)
         return result
@@ -199,7 +200,7 @@ class Engine:
         if self.preload_slot is not None:
             return ERROR
         index = self.find(pattern)
-        if index is not None and self.entries[index].state == REFILL:
+        if index is not None and self.entries[index].state in (LIVE, REFILL):
             return ERROR
         if index is not None:
             self.entries[index].state = PRELOAD
@@ -254,6 +255,8 @@ class Engine:
             return self.sources[(address - SOURCE_BASE) >> 2], OKAY
         if SLOT_BASE <= address < SLOT_BASE + 4 * SLOTS:
             entry = self.entries[(address - SLOT_BASE) >> 2]
+            if entry.state == FREE:
+                return 0, OKAY
             return entry.key | (entry.state << 16), OKAY
         if WINDOW_BASE <= address < WINDOW_BASE + 4 * VALUES:
             return self.cache[self.window_slot][(address - WINDOW_BASE) >> 2], OKAY

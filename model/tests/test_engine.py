@@ -128,7 +128,7 @@ def test_reject_and_clear():
     assert result.outcome == 'rejected'
     assert slot_of(engine, 0x0700)[1] == REJECTED
     assert engine.read(eng.REJECT_COUNT)[0] == 1
-    assert engine.read(eng.LAST_SCALE)[0] == 0
+    assert engine.read(eng.LAST_SCALE)[0] == 7
 
     assert engine.step(0x0700, SOURCES)[1]
     assert engine.miss_request() is None
@@ -223,6 +223,8 @@ def test_preload_against_refill_and_rejected():
     assert slot_of(engine, 0x0001) == (rejected_slot, PRELOAD)
     assert engine.write(eng.PRELOAD_COMMIT, 0) == OKAY
     assert not engine.step(0x0001, SOURCES)[1]
+    assert engine.write(eng.PRELOAD_PATTERN, 0x0001) == ERROR
+    assert slot_of(engine, 0x0001) == (rejected_slot, LIVE)
 
 
 # REGISTER MAP
