@@ -176,8 +176,8 @@ in one cycle, because the AHB operation waits while a lookup is under way.
 
 A slot that a step reads is never evicted. A REFILL victim is chosen only in a lookup cycle, when
 the previous step has ended, and a PRELOAD victim never takes the slot of the last LIVE hit. A
-preload that names the key of a LIVE slot takes that slot even while a step reads it, and the
-interface document, section Requests that meet, gives the outcome.
+preload that names the key of a LIVE slot ends in ERROR, because window writes could change a
+matrix that a step is reading.
 
 Lookup and miss rule
 --------------------
@@ -229,6 +229,27 @@ collide.
 They check that no key is held twice, that a slot goes LIVE only with a matrix computed from its
 own key's fill, that a slot a step reads stays LIVE, and that a valid miss is not overtaken without
 bound while the netlist unit keeps answering.
+
+Each rule below was found or confirmed by switching it off in a model variant, which then fails on
+a named property. Every counterexample is a test in the directory unit bench.
+
+- A matching fill of the wrong length ends the refill and frees the slot. Without it the slot stays
+  REFILL for good and no miss can be raised again.
+- A fill matches only after its request was accepted and while the sequencer waits. A header on the
+  edge of the miss handshake is discarded.
+- A fill owed from before a core reset is kept if its header equals the new refill's key, since it
+  carries that key's matrix. This assumes that the netlist unit keeps a pattern's matrix across our
+  reset.
+- A preload of a REJECTED key reopens that entry, and a preload of a LIVE key ends in ERROR.
+- A preload never takes the slot of the last LIVE hit.
+- An AHB operation waits while a lookup is under way. No other stall or bypass is needed.
+- A lookup in the cycle in which its own refill completes is stale and raises nothing, and the next
+  step hits. ``CLEAR_REJECTED`` on the edge of a rejected outcome leaves that entry REJECTED.
+
+The models assume that every accepted request is answered by one fill, so a lost fill holds the
+refill until a core reset. Rumur's liveness check finds lock-ups but not starvation, so R8 is
+checked with a counter. Sizes, run times and the variants are in the document Directory protocol
+models.
 
 .. note::
 
