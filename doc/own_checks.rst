@@ -1,0 +1,81 @@
+============
+Own checks
+============
+
+``signoff`` judges most of the targets. We keep short scripts of our own for the targets that it
+does not measure: the SLVT share, the M7 tracks reserved for top-level routes, and a scan shift
+through every chain. Each script reads one database, prints a single ``PASS`` or ``FAIL`` line and
+exits non-zero on a failure. A missing or unreadable input is a failure.
+
+The targets are in ``scripts/checks.mk``. They read ``CHECK_DB``, which is
+``build/flow/place.odb`` until the block is routed and ``build/flow/final.odb`` at sign-off.
+``own-checks`` runs all three. Their products go to ``build/checks``.
+
+Other targets are covered elsewhere:
+
+- Outline, utilization, keep-outs, macro pairs, pin sides and the structure of the chains are
+  held by the floorplan check (``scripts/check_floorplan.tcl``).
+- The step period, step latency and recompute time are ``FIGURE`` lines of the workload run, and
+  ``signoff`` turns them into ``bench_*`` figures and judges them against the goals of the limits
+  file. A missing figure fails there too, so for a quick local run we use
+  ``signoff run signoff/eie_engine.toml --only bench,goals`` and keep no script of our own.
+
+Checks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 14 30
+
+   * - Target
+     - What it holds
+     - Limit
+     - Seen to fail on
+   * - ``check-slvt``
+     - Share of SLVT cells among standard cells, printed as ``slvt_pct``, with the LVT and RVT
+       shares beside it. Fill and decap cells (LEF class CORE SPACER), taps (CORE WELLTAP) and
+       macros are not counted. Tie cells and clock buffers are. A cell of no known flavour fails.
+     - 28%
+     - a copy of the placed database with 15,000 RVT cells swapped to SLVT (31.61%)
+   * - ``check-m7``
+     - A reserved M7 track is a place on the layer pitch that the track grid leaves out. Every
+       window of one grid period, at every start across the die, holds a third of its tracks.
+       The period must be at least three tracks and fit at least 20 times across the die. On a
+       routed database no M7 wire or via shape of a signal net may overlap a reserved track. On
+       an unrouted one the script says that it checked the grid only.
+     - a third, within one track per period
+     - a full grid (nothing reserved), the east third reserved as one block, 24 of every 48
+       tracks reserved in the east half, and a signal wire with a V6 via placed on a reserved
+       track
+   * - ``check-scan-shift``
+     - Traces every chain from ``scan_in[N]`` to ``scan_out[N]`` in the database and compares its
+       length with the flow's ``scan_chains.txt``. Then shifts a pattern through all 32 chains in
+       a simulation of the netlist and compares each ``scan_out`` after exactly the chain's length.
+     - 600 flops a chain, one clock a chain
+     - a netlist copy with one SI pin of chain 5 left open, a database copy in which a ``clk`` flop
+       and an ``hclk`` flop trade places, and a database copy with chain 30 appended to chain 29
+       (679 flops)
+
+Scan shift simulation
+=====================
+
+The script copies the database and the flow's chain list into ``build/checks/scan`` first,
+because the flow may rewrite them during a run. OpenROAD writes the netlist and traces the chains.
+A chain link runs from a QN pin to the next SI pin through buffers and inverters. Every SDFH link
+inverts, so the expected output is inverted when a chain holds an odd number of inversions.
+
+The netlist is simulated in Icarus with the kit's RVT cell models, which are read in place. The
+kit has no LVT or SLVT models, so the cell names are mapped to RVT in the copy of the netlist.
+Every scan flop is mapped onto a wrapper in ``scripts/scan_shift_tb.sv`` that delays QN by 10 ps.
+The models have no delay, and without it a flop behind more clock buffers takes its neighbour's new
+value on the same edge.
+
+``scan_en``, ``scan_mode`` and both resets are held high, and the functional inputs are left open.
+The pattern is a marker (``111110``) followed by ``0011`` repeated. The marker cannot occur in the
+repeated part, so a chain that is one flop short or long fails. The ``clk`` chains shift first
+with ``hclk`` stopped, then chain 31 with ``clk`` stopped, so a chain that holds flops of both
+clocks fails at its output as well as in the trace. Each chain is compared over at least 22 bits.
+
+A netlist edited by hand can be given with ``SCAN_NETLIST``, and another chain list with
+``SCAN_LIST``. A run on the placed database of about 80,000 cells takes about 2.5 minutes, most of
+it in simulation.
