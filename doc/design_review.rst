@@ -117,7 +117,8 @@ on the result.
        that the budget left out.
      - minor
      - W commutes with M, so ``U = W M = [Wa A | Wa B]`` takes 6,144 multiply-adds and only Wa.
-       The total is 72,256 multiply-adds in 18,064 cycles.
+       The total was 72,256 multiply-adds in 18,064 cycles. The right block of V, which the solve
+       never reads, was later dropped, which gives 71,872 in 17,968.
      - model test ``test_operation_count``, bench run ``test=workload`` (``recompute_cycles``)
    * - R14
      - A fill that matched the outstanding request but had the wrong length was dropped with the

@@ -55,7 +55,7 @@ The lane count is the parameter ``LANES``. The requirements accept 3 to 5 lanes,
 only. At 4 lanes each lane owns four state rows, which exactly fills its four-deep accumulate loop,
 and the 16 cache macros divide evenly. At 3 lanes a step takes 128 array cycles, which leaves 72
 idle cycles per step period, or ``3 x 72 x 200 = 43,200`` lane cycles in 40,000 cycles against the
-72,256 multiply-adds of a recompute, so the recompute cannot meet its bound. At 5 lanes the row
+71,872 multiply-adds of a recompute, so the recompute cannot meet its bound. At 5 lanes the row
 interleave breaks and the block lands further from the planned 50,000 cells.
 
 The figures below are estimates from the first synthesis (ASAP7 LVT at SS, mapped with abc, before
@@ -347,9 +347,8 @@ bit. Matrices are 16 x 24 top blocks unless stated. A negation is a flip of the 
           acc = fma(c3, M2[r][c], acc)
           acc = fma(c5, M4[r][c], acc)
 
-   The right block of V (columns 16 to 23) is not read by the solve. It is computed all the same,
-   to keep the reviewed operation order and count, at a known cost of 384 multiply-adds (96
-   cycles).
+   V is formed for ``c = 0 .. 15`` only. Its right block would not be read by the solve, so it is
+   never computed, which saves 384 multiply-adds (96 cycles) against the plan's count.
 
 5. Odd part. ``U = Wa M`` by the product rule of step 3 with ``X = Wa``, addend +0, over
    ``c = 0 .. 23``.
@@ -439,20 +438,19 @@ Phase                                   Multiply-adds  Cycles at 4 lanes
 ======================================  =============  =================
 scale pass                              384            96
 M2, M4, M6 (3 x 6,144)                  18,432         4,608
-V (384 x 3) and Wa (256 x 2)            1,664          416
+V (256 x 3) and Wa (256 x 2)            1,280          320
 U                                       6,144          1,536
 G (256 + 256 + 128)                     640            160
 Gauss-Jordan, 16 pivots                 8,128          2,032
 six squarings (6 x 6,144)               36,864         9,216
-total                                   72,256         18,064
+total                                   71,872         17,968
 ======================================  =============  =================
 
 Pivot ``p`` costs 4 multiply-adds for its reciprocal and ``16 (39 - p)`` for row scaling and
-elimination, which sums to ``64 + 16 x 504 = 8,128`` over the 16 pivots. The V row includes the 384
-multiply-adds of its unused right block.
+elimination, which sums to ``64 + 16 x 504 = 8,128`` over the 16 pivots.
 
 With one step per 200 cycles the lanes are idle for 104 cycles of each period, or 20,800 cycles in
-40,000. The recompute must use 18,064 of them, 87%. That leaves 2,736 cycles, about 13 per step
+40,000. The recompute must use 17,968 of them, 86%. That leaves 2,832 cycles, about 14 per step
 period, for preemption, phase barriers, the serial reciprocal chain of each pivot and macro
 conflicts. To stay inside that margin:
 

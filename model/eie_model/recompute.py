@@ -154,9 +154,10 @@ def recompute(values, fma=fma32_array):
 
     # PADE POLYNOMIALS
     datapath.phase = 'polynomials'
-    even = datapath(constant(PADE[2]), square, identity_addend(PADE[0], COLUMNS))
-    even = datapath(constant(PADE[4]), fourth, even)
-    even = datapath(constant(PADE[6]), sixth, even)
+    # Only the left block of V reaches the solve, so its right block is never formed.
+    even = datapath(constant(PADE[2]), square[:, :ROWS], identity_addend(PADE[0], ROWS))
+    even = datapath(constant(PADE[4]), fourth[:, :ROWS], even)
+    even = datapath(constant(PADE[6]), sixth[:, :ROWS], even)
     odd = datapath(constant(PADE[3]), square[:, :ROWS], identity_addend(PADE[1], ROWS))
     odd = datapath(constant(PADE[5]), fourth[:, :ROWS], odd)
 

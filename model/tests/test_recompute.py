@@ -26,18 +26,18 @@ def error_bound(scale):
 def test_counts_six_squarings():
     result = recompute(CASES['s6'])
     assert result.scale == 6
-    expected = {'scale': 384, 'powers': 18432, 'polynomials': 1664, 'product': 6144,
+    expected = {'scale': 384, 'powers': 18432, 'polynomials': 1280, 'product': 6144,
                 'augment': 640, 'solve': 8128}
     for number in range(1, 7):
         expected['square %d' % number] = 6144
     assert result.counts == expected
-    assert result.total == 72256
+    assert result.total == 71872
 
 
 def test_counts_without_squaring():
     result = recompute(CASES['buck'])
     assert result.scale == 0
-    assert result.total == 72256 - 6 * 6144
+    assert result.total == 71872 - 6 * 6144
 
 
 # DESIGN REVIEW CASES
