@@ -1,0 +1,91 @@
+FLOW_DIR := build/flow
+FLOW_THREADS ?= 6
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+FLOW_IMAGE ?= $(FLOW_DIR)/place.png
+
+OPENROAD_STAGE = openroad -no_init -exit -threads $(FLOW_THREADS)
+
+# The platform sets DONT_USE_CELLS itself, so only the command line wins.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(EXTRA_VERILOG_FILES) flow/config.mk
+STAGE_INPUTS = flow/settings.tcl constraints/eie_engine.sdc
+
+.PHONY: synth floorplan pdn scan place check-floorplan place-image FORCE
+.DELETE_ON_ERROR:
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+scan: $(FLOW_DIR)/scan.odb
+place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/reports/place_figures.rpt
+
+# STAMPS
+# A stamp is rewritten only when the hashes of its inputs change, so a stage
+# reruns on a change of content and never on a date alone.
+define stamp
+	@mkdir -p $(FLOW_DIR)/logs
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+define run_stage
+	$(OPENROAD_STAGE) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+endef
+
+# SYNTHESIS
+$(FLOW_DIR)/synth.hash: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(FLOW_DONT_USE))
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.hash
+	$(ORFS) clean_synth > /dev/null
+	$(ORFS) EXTRA_VERILOG_FILES="$(abspath $(EXTRA_VERILOG_FILES))" synth > $(FLOW_DIR)/logs/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/synth.log; exit 1; }
+	cp $(FLOW_DIR)/orfs/results/asap7/eie_engine/base/1_2_yosys.v $@.tmp
+	mv $@.tmp $@
+
+# FLOORPLAN
+$(FLOW_DIR)/floorplan.hash: $(FLOW_DIR)/synth.v FORCE
+	$(call stamp,flow/floorplan.tcl $(STAGE_INPUTS) $(FLOW_DIR)/synth.v)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.hash
+	$(call run_stage,floorplan)
+
+# POWER GRID
+$(FLOW_DIR)/pdn.hash: $(FLOW_DIR)/floorplan.odb FORCE
+	$(call stamp,flow/pdn.tcl $(STAGE_INPUTS) $(FLOW_DIR)/floorplan.odb)
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.hash
+	$(call run_stage,pdn)
+
+# SCAN
+$(FLOW_DIR)/scan.hash: $(FLOW_DIR)/pdn.odb FORCE
+	$(call stamp,flow/scan.tcl $(STAGE_INPUTS) $(FLOW_DIR)/pdn.odb)
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.hash
+	$(call run_stage,scan)
+
+# PLACEMENT
+$(FLOW_DIR)/place.hash: $(FLOW_DIR)/scan.odb FORCE
+	$(call stamp,flow/place.tcl $(STAGE_INPUTS) $(FLOW_DIR)/scan.odb)
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
+	$(call run_stage,place)
+
+# PLACED REPORTS
+$(FLOW_DIR)/report.hash: $(FLOW_DIR)/place.odb FORCE
+	$(call stamp,flow/report.tcl $(STAGE_INPUTS) $(FLOW_DIR)/place.odb)
+
+$(FLOW_DIR)/reports/place_figures.rpt: $(FLOW_DIR)/report.hash
+	$(call run_stage,report)
+
+# CHECKS AND PICTURE
+check-floorplan: $(FLOW_DIR)/place.odb
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
+place-image: $(FLOW_DIR)/place.odb
+	QT_QPA_PLATFORM=offscreen FLOW_IMAGE=$(FLOW_DIR)/place_full.png openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
+	convert $(FLOW_DIR)/place_full.png -resize 640x -colors 64 $(FLOW_IMAGE)

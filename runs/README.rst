@@ -1,0 +1,87 @@
+======
+Runs
+======
+
+Every run below used the complete RTL of its day, except where a row says otherwise. Timing is
+setup in ``func`` mode at SS with the SDC's derates and uncertainty, before the clock tree, so
+hold is at ideal clocks. Overflow is from a global route that only measures congestion. No run has
+reached detailed routing, so no DRC count exists yet. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 10 10 10 8 16
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - synth-1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 10,096 um2 (83,278 cells)
+   * - place-1
+     - detailed placement, failed (DPL-0036)
+     - -170 ps (flow mode)
+     -
+     -
+     -
+     -
+     -
+   * - early-1
+     - ``signoff --early`` on ``scan.odb``
+     -
+     -
+     -
+     -
+     -
+     -
+   * - place-2
+     - placement
+     - -52 ps
+     - -0.10 ns
+     - +28 ps
+     - 0
+     -
+     - 11,065 um2
+   * - place-3
+     - placement
+     - -18 ps
+     - -0.20 ns
+     - +33 ps
+     - 0
+     -
+     - 10,834 um2
+   * - place-4
+     - placement
+     - -12 ps
+     - -0.21 ns
+     - +32 ps
+     - 0
+     -
+     - 10,577 um2
+   * - place-6
+     - placement
+     - -62 ps
+     - -3.29 ns
+     - +31 ps
+     - 0
+     -
+     - 10,563 um2
+
+Records
+=======
+
+- ``synth_first.rst``: synth-1, size against the plan and cells per unit.
+- ``place_repair.rst``: place-1, buffering of ``scan_en`` and the resets, and the ``rst_n``
+  buffer over the macro row.
+- ``sdc_early.rst``: early-1, scan ports in ``func`` mode.
+- ``place_252x168.rst``: place-2 to place-6 on the plan's outline, with the picture.
+- ``check_floorplan.rst``: the floorplan check on a damaged database.
