@@ -398,6 +398,7 @@ module eie_operand
   logic [2:0][1:0]   candidate_bank;
   logic [2:0][7:0]   candidate_address;
   logic [2:0][127:0] candidate_data;
+  logic [383:0]      candidate_flat;
   logic [2:0]   grant;
   logic [2:0]   read_banks;
 
@@ -480,6 +481,8 @@ module eie_operand
     end
   end
 
+  assign candidate_flat = candidate_data;
+
   // Address and data registers load every cycle, since the macro ignores them when not enabled.
   // The read address is chosen without the acceptance decision, because it only counts when the
   // enable above is set. A fetch never shares a bank with an accepted read.
@@ -500,7 +503,7 @@ module eie_operand
       for (int index = 0; index < 3; index++) begin
         if (grant[index] && candidate_bank[index] == bank) begin
           scratch_address[macro * 8 +: 8] <= candidate_address[index];
-          scratch_wdata[macro * 64 +: 64] <= candidate_data[index][(macro % 2) * 64 +: 64];
+          scratch_wdata[macro * 64 +: 64] <= candidate_flat[index * 128 + (macro % 2) * 64 +: 64];
         end
       end
     end
