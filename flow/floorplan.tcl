@@ -32,7 +32,6 @@ set m7 [$tech findLayer M7]
 set m7_pitch [$m7 getPitchX]
 set m7_offset [lindex [[$block findTrackGrid $m7] getGridPatternX 0] 0]
 set band_step [expr {$m7_band_tracks * $m7_pitch}]
-set band_count [expr {[[$block getDieArea] dx] / $band_step + 1}]
 odb::dbTrackGrid_destroy [$block findTrackGrid $m7]
 set m7_grid [odb::dbTrackGrid_create $block $m7]
 $m7_grid addGridPatternY $m7_offset [expr {[[$block getDieArea] dy] / $m7_pitch}] $m7_pitch

@@ -59,13 +59,12 @@ set mesh_strap_pitch 24.576
 set core_chains 31
 set bus_chains 1
 set chain_limit 600
-set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # PLACEMENT
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
-set max_fanout 24
+set max_fanout 16
 
 proc read_libraries {} {
   global slow_libs macro_lib

@@ -75,6 +75,14 @@ reached detailed routing, so no DRC count exists yet. Area is standard-cell area
      - 0
      -
      - 10,563 um2
+   * - place-7
+     - placement
+     - -8 ps
+     - -0.04 ns
+     - +34 ps
+     - 0
+     -
+     - 10,667 um2
 
 Records
 =======
@@ -83,5 +91,6 @@ Records
 - ``place_repair.rst``: place-1, buffering of ``scan_en`` and the resets, and the ``rst_n``
   buffer over the macro row.
 - ``sdc_early.rst``: early-1, scan ports in ``func`` mode.
-- ``place_252x168.rst``: place-2 to place-6 on the plan's outline, with the picture.
+- ``place_252x168.rst``: place-2 to place-7 on the plan's outline, the fanout limit, and the
+  picture.
 - ``check_floorplan.rst``: the floorplan check on a damaged database.

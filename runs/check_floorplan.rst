@@ -22,5 +22,6 @@ The check exits with status 1 and names each fault::
    check_floorplan: 5 checks failed
 
 The keep-out failure follows from the rotation, which moved the macro's outline over rows that
-were cut for its old place. The utilization failure is real and stands on the unchanged database too
-(``place_252x168.rst``). A missing database fails as well (``FAIL database: ... does not exist``).
+were cut for its old place. The utilization miss is real. On the unchanged database it is listed in
+``signoff/pending`` and printed as OPEN (``place_252x168.rst``). A missing database fails as
+well (``FAIL database: ... does not exist``).

@@ -48,10 +48,25 @@ between runs, so each row is also a newer netlist.
      - 10,563 um2
      - 11.6%
      - 61.33%
+   * - place-7, newer RTL, fanout limit 16
+     - -8 ps
+     - -0.04 ns
+     - 79,602
+     - 10,667 um2
+     - 13.5%
+     - 61.57%
 
-``hclk`` met by 0.90 ns and the clock crossings by 0.4 to 0.8 ns in every run. Hold at ideal
-clocks was +28 to +33 ps. Global routing (not kept) found no overflow. In place-6 it used 40% of
-M2 and 0.8% of M7, for 809 mm of wire.
+``hclk`` met by 0.89 ns and the clock crossings by 0.4 to 0.8 ns in every run. Hold at ideal
+clocks was +28 to +34 ps. Global routing (not kept) found no overflow. In place-7 it used 41% of
+M2 and 0.9% of M7, for 832 mm of wire. The picture is place-7.
+
+place-7 fails 18 endpoints, the worst in lane 2's stage 3::
+
+   g_lane[2].u_lane.fma.s3_magnitude[21]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1187.71 1195.75   -8.04 (VIOLATED)
+   g_lane[2].u_lane.fma.s3_magnitude[27]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1183.21 1189.48   -6.27 (VIOLATED)
+   u_cache.lane_write_word[0][31]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1183.07 1185.84   -2.78 (VIOLATED)
+
+That is within 1% of the period, and no slew, capacitance or fanout limit is broken.
 
 Reset tree at the port gates
 ============================
@@ -100,16 +115,60 @@ buffers (24 loads each, the flow's fanout limit)::
 Either flop can be duplicated per lane in the RTL, one copy next to each lane, which takes the
 broadcast off the critical stage.
 
+Fanout limit
+============
+
+A ``BUFx2`` with 24 loads takes 80 to 110 ps, and timing repair did not resize those chains. We
+placed the ``scan.odb`` of place-6 again with three limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 16 14 14 12
+
+   * - Fanout limit
+     - clk WNS
+     - TNS
+     - Failing endpoints
+     - Slew misses
+     - Cell area
+     - Cells
+   * - 48
+     - -74 ps
+     - -13.58 ns
+     - 465
+     - 79
+     - 10,730 um2
+     - 77,707
+   * - 24
+     - -62 ps
+     - -3.29 ns
+     - 141
+     - 7
+     - 10,564 um2
+     - 78,248
+   * - 16
+     - -4 ps
+     - -0.07 ns
+     - 48
+     - 7
+     - 10,689 um2
+     - 80,205
+
+The run with 48 still had its last ``repair_design`` before legalization, which explains its
+slew misses. A limit of 16 costs 125 um2 and recovers almost all of the 62 ps, so the flow now uses 16. The
+remaining misses are under 4 ps, spread over the sequencer's operand path, the register file
+and the directory.
+
 Utilization
 ===========
 
-``check_floorplan`` passes every target on place-6 but one::
+``check_floorplan`` passes every target on place-7 but one, which stands in ``signoff/pending``::
 
-   FAIL utilization: 61.33% of the core (target 54 +- 1)
+   OPEN utilization: 61.57% of the core (target 54 +- 1) (...)
 
-The outline is the plan's estimate. The cells need 10,563 um2 before the clock tree, against
-7,543 um2 at 54% on this core, so the outline must grow to about 272 x 181 um when it is fixed at
-RTL freeze.
+The outline is the plan's estimate. The cells need 10,667 um2 before the clock tree, against
+7,543 um2 at 54% on this core, so the outline must grow to about 270 x 180 um when it is fixed at
+RTL freeze, more once the clock tree and hold buffers are in.
 
 What was not checked
 ====================

@@ -44,8 +44,9 @@ followed by the same reports and no timing repair.
      - -584 ps
 
 Gain buffering added 2,093 um2, five points of utilization, for 109 ps that timing repair gets
-back anyway, so the flow sets its own fanout limit of 24 before ``repair_design``. The limit
-stays out of the SDC because sign-off has no fanout target.
+back anyway, so the flow sets its own fanout limit before ``repair_design``. The limit stays out
+of the SDC because sign-off has no fanout target. It started at 24 and is now 16
+(``place_252x168.rst``).
 
 The first full-size placement (still with gain buffering) also stopped in detailed placement::
 

@@ -31,7 +31,7 @@ last flop of their chain. The flow mode keeps all scan port delays. With that SD
    figures: timed_endpoints=46190 exceptions=14 excepted_endpoints=376 max_delays_ns=1.25
    SIGNOFF PARTIAL eie_engine (not signed off): 5 passed; ...
 
-The same SDC passed the early run on the placed ``place.odb`` of run place-3, taps included
+The same SDC passed the early run on the placed databases of place-3 and place-7, taps included
 (``placement 2 of 2 items passed``).
 
 Also in this round

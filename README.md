@@ -18,14 +18,14 @@ the full sign-off run are the next work, and the open items stand in `signoff/pe
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS after placement | WNS no worse than -62 ps (5% of 1.25 ns) before the tree | -62 ps | place-6, `runs/place_252x168.rst` |
-| AHB clock, setup at SS after placement | met | +0.90 ns | place-6 |
+| Core clock, setup at SS after placement | WNS no worse than -62 ps (5% of 1.25 ns) before the tree | -8 ps (18 endpoints) | place-7, `runs/place_252x168.rst` |
+| AHB clock, setup at SS after placement | met | +0.89 ns | place-7 |
 | Step period, sustained workload | at most 200 cycles | 200 | bench run `test=workload` |
 | Step latency, acceptance to last beat | at most 116 cycles | 106 | bench run `test=workload` |
-| Recompute, last fill beat to first hit, six squarings, a computed step every 200 cycles | at most 40,000 cycles | 34,812 | bench run `test=workload` |
-| SLVT share of cells | at most 28% | 13.2% | `scripts/slvt_share.tcl` on place-6 |
-| Cells | 50,000 planned, 100,000 ceiling | 78,241 placed | place-6 |
-| Utilization, 3:2 outline | 54% | 61.3% on 252.72 x 168.48 um (open) | place-6, `scripts/check_floorplan.tcl` |
+| Recompute, last fill beat to first hit, six squarings, a computed step every 200 cycles | at most 40,000 cycles | 35,012 | bench run `test=workload` |
+| SLVT share of cells | at most 28% | 13.5% | place-7 (`scripts/slvt_share.tcl` gave 13.2% on place-6) |
+| Cells | 50,000 planned, 100,000 ceiling | 79,602 placed | place-7 |
+| Utilization, 3:2 outline | 54% | 61.6% on 252.72 x 168.48 um (open) | place-7, `scripts/check_floorplan.tcl` |
 | M7 tracks reserved for top-level routes | one third, evenly spread | 1,328 of 4,016, 16 in every 48 | `scripts/m7_reservation.tcl` on place-6 |
 | Scan chains | at most 600 flops, one clock each | 32 chains, 105 to 341 flops, all shift | `scripts/scan_shift_sim` on place-6 |
 | Setup and hold at SS and FF with extracted parasitics, static IR drop, DRC, LVS | per the locked limits | not reached | |
