@@ -22,7 +22,7 @@ the full sign-off run are the next work, and the open items stand in `signoff/pe
 | AHB clock, setup at SS after placement | met | +0.89 ns | place-7 |
 | Step period, sustained workload | at most 200 cycles | 200 | bench run `test=workload` |
 | Step latency, acceptance to last beat | at most 116 cycles | 106 | bench run `test=workload` |
-| Recompute, last fill beat to first hit, six squarings, a computed step every 200 cycles | at most 40,000 cycles | 35,012 | bench run `test=workload` |
+| Recompute, last fill beat to first hit, six squarings, a computed step every 200 cycles | at most 40,000 cycles | 35,034 | bench run `test=workload` |
 | SLVT share of cells | at most 28% | 13.5% | place-7 (`scripts/slvt_share.tcl` gave 13.2% on place-6) |
 | Cells | 50,000 planned, 100,000 ceiling | 79,602 placed | place-7 |
 | Utilization, 3:2 outline | 54% | 61.6% on 252.72 x 168.48 um (open) | place-7, `scripts/check_floorplan.tcl` |
