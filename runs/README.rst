@@ -83,6 +83,22 @@ reached detailed routing, so no DRC count exists yet. Area is standard-cell area
      - 0
      -
      - 10,667 um2
+   * - route-m7
+     - detailed route, failed (DRT-0406)
+     - -11.5 ps (global route)
+     - -0.21 ns
+     - -8 ps (flow mode)
+     - 0
+     -
+     - about 11,170 um2
+   * - route-1
+     - final, filled, GDS
+     - -22.9 ps
+     - -0.45 ns
+     - -0.1 ps (FF)
+     - 0
+     - 0
+     - about 11,165 um2
 
 Records
 =======
@@ -94,3 +110,6 @@ Records
 - ``place_252x168.rst``: place-2 to place-7 on the plan's outline, the fanout limit, and the
   picture.
 - ``check_floorplan.rst``: the floorplan check on a damaged database.
+- ``backend_clock_tree.rst``, ``backend_route_m7.rst``, ``backend_first_route.rst``: the clock tree
+  with its SRAM pair gates, the routing attempt with M7 that stopped at track assignment, and the
+  first routed and filled database (route-1, on the placed database of place-6).

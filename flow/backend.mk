@@ -1,0 +1,58 @@
+BACKEND_THREADS := 8
+OPENROAD_BACKEND = /usr/bin/time -v openroad -no_init -exit -threads $(BACKEND_THREADS)
+BACKEND_INPUTS = $(STAGE_INPUTS) flow/corners.tcl
+VIEWS_DIR := $(FLOW_DIR)/views
+
+.PHONY: cts groute route final views clock-report
+
+cts: $(FLOW_DIR)/cts.odb
+groute: $(FLOW_DIR)/groute.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+views: $(VIEWS_DIR)/eie_engine.lef
+
+# Heavy stages run one at a time, each on 8 threads, and log their run time
+# and peak memory at the end of the log.
+define run_backend
+	$(OPENROAD_BACKEND) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+endef
+
+# CLOCK TREE
+$(FLOW_DIR)/cts.hash: $(FLOW_DIR)/place.odb FORCE
+	$(call stamp,flow/cts.tcl $(BACKEND_INPUTS) $(FLOW_DIR)/place.odb)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
+	$(call run_backend,cts)
+
+clock-report: $(FLOW_DIR)/cts.odb
+	openroad -no_init -exit -threads $(BACKEND_THREADS) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_report.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/clock_report.log; exit 1; }
+
+# GLOBAL ROUTE
+$(FLOW_DIR)/groute.hash: $(FLOW_DIR)/cts.odb FORCE
+	$(call stamp,flow/global_route.tcl $(BACKEND_INPUTS) $(FLOW_DIR)/cts.odb)
+
+$(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.hash
+	$(call run_backend,global_route)
+
+# DETAILED ROUTE
+$(FLOW_DIR)/route.hash: $(FLOW_DIR)/groute.odb FORCE
+	$(call stamp,flow/detail_route.tcl $(BACKEND_INPUTS) $(FLOW_DIR)/groute.odb)
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
+	$(call run_backend,detail_route)
+
+# FILL, CHECKS AND GDS
+$(FLOW_DIR)/final.hash: $(FLOW_DIR)/route.odb FORCE
+	$(call stamp,flow/final.tcl $(BACKEND_INPUTS) $(FLOW_DIR)/route.odb)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds &: $(FLOW_DIR)/final.hash
+	$(call run_backend,final)
+
+# HAND-OFF VIEWS
+$(FLOW_DIR)/views.hash: $(FLOW_DIR)/final.odb FORCE
+	$(call stamp,flow/views.tcl $(BACKEND_INPUTS) $(FLOW_DIR)/final.odb)
+
+$(VIEWS_DIR)/eie_engine.lef: $(FLOW_DIR)/views.hash
+	for corner in ff ss; do \
+	  VIEW_CORNER=$$corner $(OPENROAD_BACKEND) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done

@@ -1,0 +1,79 @@
+source flow/settings.tcl
+source flow/corners.tcl
+open_corners $stage_dir/route.odb
+set reports $stage_dir/reports
+file mkdir $reports
+
+# FILL
+# Every row is filled, and each gap takes the filler of its neighbours' Vt
+# implant, so all three flavours are offered. Taps and endcaps stay where
+# the floorplan put them.
+set fillers {}
+foreach flavor {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# CHECKS
+check_antennas -report_file $reports/final_antennas.rpt
+if {![design_is_routed]} {
+  error "final: unrouted nets remain"
+}
+
+# DATABASE
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $stage_dir/final.odb
+write_def $stage_dir/final.def
+write_verilog $stage_dir/final.v
+
+# EXTRACTION
+# One rule file serves both corners, since the kit has a single RC set.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $stage_dir/final.spef
+}
+
+# TIMING
+# Hold is read first in the flow mode, which also holds the shift paths,
+# then all of it in the functional mode, as sign-off reads it.
+read_built_sdc
+report_worst_slack -min -digits 1
+set ::SIGNOFF_MODE func
+read_built_sdc
+write_sdc -no_timestamp $stage_dir/final.sdc
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 > $reports/final_setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $reports/final_hold_ff.rpt
+report_checks -path_delay min -scenes ss -group_path_count 5 -digits 1 > $reports/final_hold_ss.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+
+set figures [open $reports/final_figures.rpt w]
+foreach {corner delay} {ss max ff min ss min} {
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+  set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+  puts $figures [format "%s_slack_%s_ps %.1f" $kind $corner [get_property $path slack]]
+}
+puts $figures [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $figures
+report_design_area
+
+# GDS
+# Cells stay instances of the kit's GDS. The SRAM has no layout in the kit
+# and streams as an empty black box.
+set lef_files [concat [list $tech_lef] $cell_lefs [list $macro_lef]]
+set layer_tech $stage_dir/klayout.lyt
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform_dir/KLayout/asap7.lyt --output $layer_tech \
+  --lef-files {*}$lef_files --reference-dir $stage_dir
+set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds]
+set ::env(GDS_ALLOW_EMPTY) $macro_master
+exec klayout -zz -rd design_name=eie_engine -rd in_def=$stage_dir/final.def \
+  -rd in_files=[join $cell_gds " "] -rd seal_file= -rd layer_map= \
+  -rd out_file=$stage_dir/final.gds -rd tech_file=$layer_tech \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
