@@ -295,8 +295,38 @@ if {$removed || $moved_locked} {
 # DETAILED ROUTE
 # Nets that kept their wires stay as they are in the first iterations, and
 # the router only reroutes them later where a marker lies on them.
-detailed_route -droute_end_iter 30 -verbose 1 \
-  -output_drc $reports/eco_drc.rpt
+# On route-3 the router stopped three times with DRT-1231 on the SE pin of a
+# flop that the repair had not touched, on a net that kept its wires, with no
+# new cell within 13 um (read on the database before detailed routing). Why
+# the pin lost its access point was not found. Such a net loses its wires,
+# the global router routes it again, and the detailed route starts over. A
+# net named twice, a ninth round or any other error stops the stage.
+set access_nets {}
+for {set round 1} {1} {incr round} {
+  set route_log $reports/eco_route_$round.log
+  if {![catch {tee -file $route_log detailed_route -droute_end_iter 30 -verbose 1 \
+                 -output_drc $reports/eco_drc.rpt} message]} {
+    break
+  }
+  set log [open $route_log]
+  set text [read $log]
+  close $log
+  if {$round > 8 || ![regexp {DRT-1231\] Pin (\S+)/(\w+) does not have access point} $text -> inst_name pin_name]} {
+    error "eco: detailed route round $round: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+    error "eco: DRT-1231 names $inst_name/$pin_name, which the database does not hold"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "eco: DRT-1231 on $inst_name/$pin_name, whose net has no wires to remove"
+  }
+  puts "eco: DRT-1231 on $inst_name/$pin_name, net [$net getName] routed again"
+  lappend access_nets [$net getName]
+  odb::dbWire_destroy [$net getWire]
+  global_route -verbose -congestion_report_file $reports/eco_congestion_$round.rpt
+}
 
 # CHECKS
 # The router writes an empty report when it ends clean. A missing report, or
@@ -324,6 +354,7 @@ dict for {name state} $start_cells {
   }
 }
 set changes [open $reports/eco_changes.rpt a]
+puts $changes "access_nets_rerouted [llength $access_nets] $access_nets"
 puts $changes "route_markers $markers"
 puts $changes "design_routed $routed"
 puts $changes "unchanged_cells_moved_after_route $moved"
