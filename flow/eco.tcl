@@ -301,12 +301,20 @@ if {$removed || $moved_locked} {
 # the pin lost its access point was not found. Such a net loses its wires,
 # the global router routes it again, and the detailed route starts over. A
 # net named twice, a ninth round or any other error stops the stage.
+# tee reads the flags of the command it runs as its own, so the router's
+# call is wrapped in a procedure without arguments.
+proc eco_detailed_route {} {
+  global reports
+  detailed_route -droute_end_iter 30 -verbose 1 -output_drc $reports/eco_drc.rpt
+}
 set access_nets {}
 for {set round 1} {1} {incr round} {
   set route_log $reports/eco_route_$round.log
-  if {![catch {tee -file $route_log detailed_route -droute_end_iter 30 -verbose 1 \
-                 -output_drc $reports/eco_drc.rpt} message]} {
+  if {![catch {tee -file $route_log eco_detailed_route} message]} {
     break
+  }
+  if {![file exists $route_log]} {
+    error "eco: detailed route round $round wrote no log: $message"
   }
   set log [open $route_log]
   set text [read $log]
