@@ -403,4 +403,23 @@ Floorplan.
 Differences of the ECO level
 ============================
 
-The ECO level is described here when it is built.
+The ECO level has not been built from a base final database yet, so no figure of it is given here.
+Its scripts ran on route-2's final database only, with the flow's own extraction (run eco-kit-1 in
+the project's run records). What follows is what the scripts do, read from them.
+
+- The updated kit is derived at build time into ``build/kit`` (``make kit``): the xp33
+  AND-OR-invert and OR-AND-invert gates, ``A2O1A1Ixp33``, ``O2A1O1Ixp33`` and ``ICGx1`` are
+  banned in the L, R and SL flavors, and wire capacitance rises 10% on M1 to M3 and 6% on M4 to
+  M7, both in the per-layer values for estimation and in the extraction rules. Resistance and the
+  cells' own figures are unchanged.
+- The ECO starts from the base level's final database (``make kit-eco``, stage folder
+  ``build/eco``). It repairs slew, capacitance, setup and hold on the updated capacitance by Vt
+  swap, sizing, buffering and hold buffers, legalizes with every unchanged cell locked, and
+  reroutes only the nets that changed, the nets of cells beside them, and any net on whose pin the
+  router reports no access point.
+- The outline, the macro placement, the pins and their order do not change. Resized cells that
+  legalization moved are listed in ``eco_moved_cells.txt`` in the stage's reports folder.
+- Its views are built by ``make kit-eco-views`` into ``build/eco/views``, with the same names and
+  contents as the base level's.
+- Integration should take the clock arrival, port budgets and IR drop of the ECO level from its own
+  views and reports once it is built, not from the base level's.
