@@ -350,6 +350,30 @@ proc count_markers {file} {
   return $count
 }
 set markers [count_markers $reports/eco_drc.rpt]
+set incremental_markers $markers
+
+# FULL REROUTE
+# On route-3 the incremental route, once past DRT-1231, kept 4,450 markers
+# (shorts and end-of-line spacing on M2 to M6) unchanged from its fifth to
+# its thirtieth iteration. A trial on the same repaired database that removed
+# every signal wire and routed globally and in detail again ended with 0
+# markers in 38 minutes on 6 threads at 16 GB. So a stage whose incremental
+# route leaves markers routes every signal net again; placement stays as the
+# repair left it.
+set full_reroute 0
+if {$markers} {
+  set full_reroute 1
+  write_db $stage_dir/eco_incremental_failed.odb
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -verbose -congestion_report_file $reports/eco_congestion_full.rpt
+  file rename -force $reports/eco_drc.rpt $reports/eco_drc_incremental.rpt
+  eco_detailed_route
+  set markers [count_markers $reports/eco_drc.rpt]
+}
 check_antennas -report_file $reports/eco_antennas.rpt
 set routed [design_is_routed]
 set moved 0
@@ -363,6 +387,8 @@ dict for {name state} $start_cells {
 }
 set changes [open $reports/eco_changes.rpt a]
 puts $changes "access_nets_rerouted [llength $access_nets] $access_nets"
+puts $changes "incremental_route_markers $incremental_markers"
+puts $changes "full_reroute $full_reroute"
 puts $changes "route_markers $markers"
 puts $changes "design_routed $routed"
 puts $changes "unchanged_cells_moved_after_route $moved"
