@@ -222,6 +222,22 @@ gives cells and macros together.
      - 0
      - not run
      - 54.88% placed
+   * - eco-r3-4
+     - routed repair on route-3, DRT-1231 net routed again; stopped on 4,450 markers
+     - not read
+     - not read
+     - not read
+     - not read
+     - 4,450 markers
+     - 70 swaps, 67 added
+   * - eco-r3-full
+     - trial: route-3's repaired database with every signal net routed again, flow's extraction
+     - -14.0 ps
+     - -0.61 ns
+     - -17.7 ps
+     - not read
+     - 0 markers (router)
+     - as eco-r3-4
 
 Records
 =======
@@ -253,4 +269,5 @@ Records
   and an incremental reroute of the changed nets.
 - ``kit_eco_trial.rst``: eco-kit-1, the kit-update ECO's scripts on route-2.
 - ``route_clean.rst``: route-3, the clean run from a fresh clone, the clock figures after the
-  tree, and the routed repair's stops on DRT-1231.
+  tree, the routed repair's stops on DRT-1231, eco-r3-4 and the full-reroute trial
+  eco-r3-full.

@@ -85,11 +85,39 @@ rerouted 134 nets. Its detailed route stopped twice::
    [ERROR DRT-1231] Pin u_ahb.slave.ahb_hrdata\[15\]$_SDFFE_PP0P_/SE does not have access point
 
 The first time the new cells abutted their neighbours. The second time they kept one site from
-them, and the router still stopped on the same untouched pin when it came to rip up its old
-wires. The third attempt also rerouted the signal nets of every cell within 1.5 um of a changed
-cell (1,839 nets, 882 neighbouring cells) and stopped with the same message on the same pin. The
-pin belongs to the first flop of the hclk scan chain, which the routed repair gives a delay cell
-behind ``scan_in[31]``, so that cell is the next suspect. It was not tried.
+them, and the router still stopped on the same untouched pin. The third attempt also rerouted the
+signal nets of every cell within 1.5 um of a changed cell (1,839 nets, 882 neighbouring cells) and
+stopped with the same message on the same pin.
+
+Reading the repaired database just before detailed routing (a copy of the stage that wrote it and
+stopped there) showed that the pin's cell, its neighbours in its own row and the rows beside it, and
+its net ``net7953`` (the ``scan_en`` branch to nine SE pins) are all as the routed database had
+them. The net kept its wires, and the nearest new cell (a hold buffer) stands 13 um away. So the
+delay cell behind ``scan_in[31]`` was not the cause, and why the pin lost its access point was not
+found.
+
+eco-r3-4 (commit 9ce13bf). The stage now catches DRT-1231, removes that net's wires, routes it
+globally and starts the detailed route again. The first round stopped as before; the second got
+past the pin, and its markers fell from 10,628 after the first iteration to 4,450 after the fourth,
+then stayed at exactly 4,450 to the thirtieth (shorts, end-of-line keep-out and spacing on M2 to
+M6; 689 shorts on M2 and 661 on M3 among them). The stage stopped on those markers::
+
+   eco: 4450 detailed-route markers, routed 1, 0 unchanged cells moved
+
+eco-r3-full, a trial outside the flow on the same repaired database: every signal wire removed,
+then ``global_route`` and ``detailed_route`` with the stage's layers and settings, on 6 threads.
+It ended with 0 markers in 38 min 28 s at 16.0 GB. The flow's extraction of that database read,
+in the functional mode::
+
+   worst slack max -14.0   (ps, SS)
+   tns max -609.1          (ps)
+   worst slack min -17.7   (ps)
+
+So a full reroute is clean but moves timing beyond the repair's margins (15 ps setup, 10 ps hold),
+and it needs a further repair round on the rerouted database. Which paths miss hold was not read;
+the shift mode was not timed on it (the script read the modes in the wrong order and stopped).
+The stage now falls back to that full reroute when its incremental route leaves markers
+(commit decc572). That version has not run.
 
 Not run
 =======

@@ -16,8 +16,10 @@ outline is fixed at 276.21 x 184.14 um (3:2) around a 269.73 x 179.82 um core. T
 sign-off run is route-2's, on the earlier 274.05 um die, and its figures are those in the table
 below. The clean run from a fresh clone (route-3, `runs/route_clean.rst`) built the current flow
 through detailed routing with 0 violations: the flow's extraction read setup -11.6 ps at SS, hold
--0.6 ps at FF and no slew pin over the limit, and the routed repair has not yet ended clean. Its
-sign-off, views and the ECO level were not run. Synthesis now keeps every register's name, which
+-0.6 ps at FF and no slew pin over the limit. The routed repair has not yet ended clean: its
+incremental route left 4,450 router markers (eco-r3-4), and a trial that routed every signal net of
+the repaired database again ended with 0 markers but setup -14.0 ps and hold -17.7 ps in the flow's
+extraction (eco-r3-full). Its sign-off, views and the ECO level were not run. Synthesis now keeps every register's name, which
 proved all registers and macro inputs against the RTL on the scan-stage database
 (`runs/rtl_compare.rst`). `signoff/pending` says what is open.
 
