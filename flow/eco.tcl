@@ -350,16 +350,61 @@ proc count_markers {file} {
   return $count
 }
 set markers [count_markers $reports/eco_drc.rpt]
-set incremental_markers $markers
 
-# FULL REROUTE
+# MARKER REROUTE
 # On route-3 the incremental route, once past DRT-1231, kept 4,450 markers
 # (shorts and end-of-line spacing on M2 to M6) unchanged from its fifth to
-# its thirtieth iteration. A trial on the same repaired database that removed
-# every signal wire and routed globally and in detail again ended with 0
-# markers in 38 minutes on 6 threads at 16 GB. So a stage whose incremental
-# route leaves markers routes every signal net again; placement stays as the
-# repair left it.
+# its thirtieth iteration: the router did not rip up the routed nets that
+# the new wires met. So every net that a marker names loses its wires, and
+# the detailed route runs again on the guides that the nets already have.
+# This repeats while the count of markers falls, three rounds at most.
+proc marker_nets {file} {
+  set block [ord::get_db_block]
+  set report [open $file]
+  set text [read $report]
+  close $report
+  set nets {}
+  foreach {-> srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach src [regexp -all -inline {net:\S+} $srcs] {
+      set name [string range $src 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: marker names net $name, which the database does not hold"
+      }
+      if {![$net isSpecial]} {
+        dict set nets $name $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+set incremental_markers $markers
+set marker_rounds {}
+for {set round 1} {$markers && $round <= 3} {incr round} {
+  file rename -force $reports/eco_drc.rpt $reports/eco_drc_before_round_$round.rpt
+  set nets [marker_nets $reports/eco_drc_before_round_$round.rpt]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: marker round $round, $markers markers, [llength $nets] nets routed again"
+  tee -file $reports/eco_marker_route_$round.log eco_detailed_route
+  set before $markers
+  set markers [count_markers $reports/eco_drc.rpt]
+  lappend marker_rounds "$before:[llength $nets]:$markers"
+  if {$markers >= $before} {
+    break
+  }
+}
+
+# FULL REROUTE
+# A trial on route-3's repaired database that removed every signal wire and
+# routed globally and in detail again ended with 0 markers in 38 minutes on
+# 6 threads at 16 GB, but its new global routes cost 29 ps of setup. So a
+# stage whose marker rounds leave markers removes every signal wire and
+# routes in detail on the guides that the nets already have; placement
+# stays as the repair left it.
 set full_reroute 0
 if {$markers} {
   set full_reroute 1
@@ -369,9 +414,8 @@ if {$markers} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -verbose -congestion_report_file $reports/eco_congestion_full.rpt
   file rename -force $reports/eco_drc.rpt $reports/eco_drc_incremental.rpt
-  eco_detailed_route
+  tee -file $reports/eco_full_route.log eco_detailed_route
   set markers [count_markers $reports/eco_drc.rpt]
 }
 check_antennas -report_file $reports/eco_antennas.rpt
@@ -388,6 +432,7 @@ dict for {name state} $start_cells {
 set changes [open $reports/eco_changes.rpt a]
 puts $changes "access_nets_rerouted [llength $access_nets] $access_nets"
 puts $changes "incremental_route_markers $incremental_markers"
+puts $changes "marker_rounds [llength $marker_rounds] $marker_rounds"
 puts $changes "full_reroute $full_reroute"
 puts $changes "route_markers $markers"
 puts $changes "design_routed $routed"
