@@ -238,6 +238,14 @@ gives cells and macros together.
      - not read
      - 0 markers (router)
      - as eco-r3-4
+   * - eco-r3-ripA
+     - trial: eco-r3-4's database, the nets named by its markers routed again, flow's extraction
+     - +3.5 ps
+     - 0
+     - -0.3 ps (SS)
+     - no global route
+     - 0 markers (router)
+     - as eco-r3-4
 
 Records
 =======
@@ -269,5 +277,5 @@ Records
   and an incremental reroute of the changed nets.
 - ``kit_eco_trial.rst``: eco-kit-1, the kit-update ECO's scripts on route-2.
 - ``route_clean.rst``: route-3, the clean run from a fresh clone, the clock figures after the
-  tree, the routed repair's stops on DRT-1231, eco-r3-4 and the full-reroute trial
-  eco-r3-full.
+  tree, the routed repair's stops on DRT-1231, eco-r3-4, the full-reroute trial
+  eco-r3-full and the marker reroute trial eco-r3-ripA.

@@ -116,8 +116,34 @@ in the functional mode::
 So a full reroute is clean but moves timing beyond the repair's margins (15 ps setup, 10 ps hold),
 and it needs a further repair round on the rerouted database. Which paths miss hold was not read;
 the shift mode was not timed on it (the script read the modes in the wrong order and stopped).
-The stage now falls back to that full reroute when its incremental route leaves markers
-(commit decc572). That version has not run.
+The stage then fell back to that full reroute when its incremental route left markers
+(commit decc572); that version did not run.
+
+Where the 4,450 markers come from. A detailed route of one iteration, 6 threads each, on route-3's
+routed database and on the repair's input database (route-3 with the stage's net renaming) counted
+0 violations at 10, 20 and 30% of its iteration; both runs were ended there. The incremental route
+of eco-r3-4 had counted 4,450 at 10% of its first iteration. So the markers come from the new
+wires of the repair, not from the routed database, and the router left them because it did not rip
+up the routed nets that those wires met.
+
+eco-r3-ripA, a trial outside the flow on eco-r3-4's failed database (the state with 4,450
+markers): the wires of the 2,375 signal nets that the markers name were removed, and
+``detailed_route`` ran again on the guides that the nets already had, on 7 threads. Its markers
+went 10,158, 686, 333, 8 and 0 in five iterations (11 min of routing after 4 min of pin access).
+The flow's extraction of that database read, in the functional mode::
+
+   setup_slack_ss_ps 3.5
+   setup_tns_ps 0.0
+   hold_slack_ff_ps 3.1
+   hold_slack_ss_ps -0.3
+   slew_violations 0
+   slew_slack_ps 19.2
+   capacitance_violations 0
+
+The stage now does that itself (commit 487dcc5): when the incremental route leaves markers, the
+nets that they name lose their wires and the detailed route runs again, while the count falls and
+at most three times; only then does it remove every signal wire, and it routes them on their kept
+guides without a new global route.
 
 Not run
 =======
