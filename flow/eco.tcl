@@ -8,9 +8,27 @@ if {[info exists ::env(KIT_DIR)]} {
 # it, and the flow mode's hold exception on rst_n would hide the shift paths
 # that start there.
 set ::SIGNOFF_MODE shift
-open_corners $stage_dir/eco_input.odb
+# PASSES
+# The repair runs twice, each time in a session of its own. The first pass
+# starts from the extracted routed database. Rerouting moves nets that the
+# repair did not change (on route-3 a marker reroute of 2,375 nets left hold
+# at -0.3 ps on an SRAM read register), so the second pass repairs what the
+# extraction of the first pass's result reads and writes eco.odb. A second
+# pass that changes no cell routes nothing.
+if {![info exists eco_pass]} {
+  set eco_pass 1
+}
+if {$eco_pass == 1} {
+  set eco_in eco_input
+  set eco_out eco_1
+  set reports $stage_dir/reports
+} else {
+  set eco_in eco_1
+  set eco_out eco
+  set reports $stage_dir/reports/eco_2
+}
+open_corners $stage_dir/$eco_in.odb
 set block [ord::get_db_block]
-set reports $stage_dir/reports
 file mkdir $reports
 
 # Same layers and adjustment as the global route stage, so that the new
@@ -24,7 +42,7 @@ set_global_routing_layer_adjustment $route_layers 0.25
 # a changed net is then estimated from placement.
 estimate_parasitics -placement
 foreach corner {ss ff} {
-  read_spef -corner $corner $stage_dir/eco_input.spef
+  read_spef -corner $corner $stage_dir/$eco_in.spef
 }
 
 # START STATE
@@ -263,7 +281,10 @@ foreach net [$block getNets] {
     }
   }
 }
-global_route -verbose -congestion_report_file $reports/eco_congestion.rpt
+# A pass that changed no net routes nothing.
+if {$touched} {
+  global_route -verbose -congestion_report_file $reports/eco_congestion.rpt
+}
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -292,131 +313,139 @@ if {$removed || $moved_locked} {
   error "eco: $removed cells removed and $moved_locked unchanged cells moved"
 }
 
-# DETAILED ROUTE
-# Nets that kept their wires stay as they are in the first iterations, and
-# the router only reroutes them later where a marker lies on them.
-# On route-3 the router stopped three times with DRT-1231 on the SE pin of a
-# flop that the repair had not touched, on a net that kept its wires, with no
-# new cell within 13 um (read on the database before detailed routing). Why
-# the pin lost its access point was not found. Such a net loses its wires,
-# the global router routes it again, and the detailed route starts over. A
-# net named twice, a ninth round or any other error stops the stage.
-# tee reads the flags of the command it runs as its own, so the router's
-# call is wrapped in a procedure without arguments.
-proc eco_detailed_route {} {
-  global reports
-  detailed_route -droute_end_iter 30 -verbose 1 -output_drc $reports/eco_drc.rpt
-}
-set access_nets {}
-for {set round 1} {1} {incr round} {
-  set route_log $reports/eco_route_$round.log
-  if {![catch {tee -file $route_log eco_detailed_route} message]} {
-    break
+if {$touched} {
+  # DETAILED ROUTE
+  # Nets that kept their wires stay as they are in the first iterations, and
+  # the router only reroutes them later where a marker lies on them.
+  # On route-3 the router stopped three times with DRT-1231 on the SE pin of a
+  # flop that the repair had not touched, on a net that kept its wires, with no
+  # new cell within 13 um (read on the database before detailed routing). Why
+  # the pin lost its access point was not found. Such a net loses its wires,
+  # the global router routes it again, and the detailed route starts over. A
+  # net named twice, a ninth round or any other error stops the stage.
+  # tee reads the flags of the command it runs as its own, so the router's
+  # call is wrapped in a procedure without arguments.
+  proc eco_detailed_route {} {
+    global reports
+    detailed_route -droute_end_iter 30 -verbose 1 -output_drc $reports/eco_drc.rpt
   }
-  if {![file exists $route_log]} {
-    error "eco: detailed route round $round wrote no log: $message"
-  }
-  set log [open $route_log]
-  set text [read $log]
-  close $log
-  if {$round > 8 || ![regexp {DRT-1231\] Pin (\S+)/(\w+) does not have access point} $text -> inst_name pin_name]} {
-    error "eco: detailed route round $round: $message"
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-    error "eco: DRT-1231 names $inst_name/$pin_name, which the database does not hold"
-  }
-  set net [[$inst findITerm $pin_name] getNet]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    error "eco: DRT-1231 on $inst_name/$pin_name, whose net has no wires to remove"
-  }
-  puts "eco: DRT-1231 on $inst_name/$pin_name, net [$net getName] routed again"
-  lappend access_nets [$net getName]
-  odb::dbWire_destroy [$net getWire]
-  global_route -verbose -congestion_report_file $reports/eco_congestion_$round.rpt
-}
-
-# CHECKS
-# The router writes an empty report when it ends clean. A missing report, or
-# one with text but no marker that this reads, fails the stage.
-proc count_markers {file} {
-  set report [open $file]
-  set text [read $report]
-  close $report
-  set count [regexp -all -line {^\s*violation type:} $text]
-  if {!$count && [string trim $text] ne ""} {
-    error "eco: no marker read from $file"
-  }
-  return $count
-}
-set markers [count_markers $reports/eco_drc.rpt]
-
-# MARKER REROUTE
-# On route-3 the incremental route, once past DRT-1231, kept 4,450 markers
-# (shorts and end-of-line spacing on M2 to M6) unchanged from its fifth to
-# its thirtieth iteration: the router did not rip up the routed nets that
-# the new wires met. So every net that a marker names loses its wires, and
-# the detailed route runs again on the guides that the nets already have.
-# This repeats while the count of markers falls, three rounds at most.
-proc marker_nets {file} {
-  set block [ord::get_db_block]
-  set report [open $file]
-  set text [read $report]
-  close $report
-  set nets {}
-  foreach {-> srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    foreach src [regexp -all -inline {net:\S+} $srcs] {
-      set name [string range $src 4 end]
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "eco: marker names net $name, which the database does not hold"
-      }
-      if {![$net isSpecial]} {
-        dict set nets $name $net
-      }
+  set access_nets {}
+  for {set round 1} {1} {incr round} {
+    set route_log $reports/eco_route_$round.log
+    if {![catch {tee -file $route_log eco_detailed_route} message]} {
+      break
     }
-  }
-  return [dict values $nets]
-}
-set incremental_markers $markers
-set marker_rounds {}
-for {set round 1} {$markers && $round <= 3} {incr round} {
-  file rename -force $reports/eco_drc.rpt $reports/eco_drc_before_round_$round.rpt
-  set nets [marker_nets $reports/eco_drc_before_round_$round.rpt]
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {![file exists $route_log]} {
+      error "eco: detailed route round $round wrote no log: $message"
     }
+    set log [open $route_log]
+    set text [read $log]
+    close $log
+    if {$round > 8 || ![regexp {DRT-1231\] Pin (\S+)/(\w+) does not have access point} $text -> inst_name pin_name]} {
+      error "eco: detailed route round $round: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      error "eco: DRT-1231 names $inst_name/$pin_name, which the database does not hold"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco: DRT-1231 on $inst_name/$pin_name, whose net has no wires to remove"
+    }
+    puts "eco: DRT-1231 on $inst_name/$pin_name, net [$net getName] routed again"
+    lappend access_nets [$net getName]
+    odb::dbWire_destroy [$net getWire]
+    global_route -verbose -congestion_report_file $reports/eco_congestion_$round.rpt
   }
-  puts "eco: marker round $round, $markers markers, [llength $nets] nets routed again"
-  tee -file $reports/eco_marker_route_$round.log eco_detailed_route
-  set before $markers
+
+  # CHECKS
+  # The router writes an empty report when it ends clean. A missing report, or
+  # one with text but no marker that this reads, fails the stage.
+  proc count_markers {file} {
+    set report [open $file]
+    set text [read $report]
+    close $report
+    set count [regexp -all -line {^\s*violation type:} $text]
+    if {!$count && [string trim $text] ne ""} {
+      error "eco: no marker read from $file"
+    }
+    return $count
+  }
   set markers [count_markers $reports/eco_drc.rpt]
-  lappend marker_rounds "$before:[llength $nets]:$markers"
-  if {$markers >= $before} {
-    break
-  }
-}
 
-# FULL REROUTE
-# A trial on route-3's repaired database that removed every signal wire and
-# routed globally and in detail again ended with 0 markers in 38 minutes on
-# 6 threads at 16 GB, but its new global routes cost 29 ps of setup. So a
-# stage whose marker rounds leave markers removes every signal wire and
-# routes in detail on the guides that the nets already have; placement
-# stays as the repair left it.
-set full_reroute 0
-if {$markers} {
-  set full_reroute 1
-  write_db $stage_dir/eco_incremental_failed.odb
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  # MARKER REROUTE
+  # On route-3 the incremental route, once past DRT-1231, kept 4,450 markers
+  # (shorts and end-of-line spacing on M2 to M6) unchanged from its fifth to
+  # its thirtieth iteration: the router did not rip up the routed nets that
+  # the new wires met. So every net that a marker names loses its wires, and
+  # the detailed route runs again on the guides that the nets already have.
+  # This repeats while the count of markers falls, three rounds at most.
+  proc marker_nets {file} {
+    set block [ord::get_db_block]
+    set report [open $file]
+    set text [read $report]
+    close $report
+    set nets {}
+    foreach {-> srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+      foreach src [regexp -all -inline {net:\S+} $srcs] {
+        set name [string range $src 4 end]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "eco: marker names net $name, which the database does not hold"
+        }
+        if {![$net isSpecial]} {
+          dict set nets $name $net
+        }
+      }
+    }
+    return [dict values $nets]
+  }
+  set incremental_markers $markers
+  set marker_rounds {}
+  for {set round 1} {$markers && $round <= 3} {incr round} {
+    file rename -force $reports/eco_drc.rpt $reports/eco_drc_before_round_$round.rpt
+    set nets [marker_nets $reports/eco_drc_before_round_$round.rpt]
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: marker round $round, $markers markers, [llength $nets] nets routed again"
+    tee -file $reports/eco_marker_route_$round.log eco_detailed_route
+    set before $markers
+    set markers [count_markers $reports/eco_drc.rpt]
+    lappend marker_rounds "$before:[llength $nets]:$markers"
+    if {$markers >= $before} {
+      break
     }
   }
-  file rename -force $reports/eco_drc.rpt $reports/eco_drc_incremental.rpt
-  tee -file $reports/eco_full_route.log eco_detailed_route
-  set markers [count_markers $reports/eco_drc.rpt]
+
+  # FULL REROUTE
+  # A trial on route-3's repaired database that removed every signal wire and
+  # routed globally and in detail again ended with 0 markers in 38 minutes on
+  # 6 threads at 16 GB, but its new global routes cost 29 ps of setup. So a
+  # stage whose marker rounds leave markers removes every signal wire and
+  # routes in detail on the guides that the nets already have; placement
+  # stays as the repair left it.
+  set full_reroute 0
+  if {$markers} {
+    set full_reroute 1
+    write_db $stage_dir/${eco_out}_incremental_failed.odb
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    file rename -force $reports/eco_drc.rpt $reports/eco_drc_incremental.rpt
+    tee -file $reports/eco_full_route.log eco_detailed_route
+    set markers [count_markers $reports/eco_drc.rpt]
+  }
+} else {
+  set markers 0
+  set incremental_markers 0
+  set marker_rounds {}
+  set full_reroute 0
+  set access_nets {}
 }
 check_antennas -report_file $reports/eco_antennas.rpt
 set routed [design_is_routed]
@@ -439,13 +468,13 @@ puts $changes "design_routed $routed"
 puts $changes "unchanged_cells_moved_after_route $moved"
 close $changes
 if {$markers || !$routed || $moved} {
-  write_db $stage_dir/eco_failed.odb
+  write_db $stage_dir/${eco_out}_failed.odb
   error "eco: $markers detailed-route markers, routed $routed, $moved unchanged cells moved"
 }
 report_design_area
 
 # The database is written before extraction, which drops the detailed
 # router's patches and left 32,688 V1 enclosure errors in the GDS.
-write_db $stage_dir/eco.odb
-set extract_name eco
+write_db $stage_dir/$eco_out.odb
+set extract_name $eco_out
 source flow/extract.tcl
