@@ -246,6 +246,14 @@ gives cells and macros together.
      - no global route
      - 0 markers (router)
      - as eco-r3-4
+   * - eco-r3-ripA-2
+     - trial: the repair's second pass on eco-r3-ripA, flow's extraction
+     - +13.2 ps
+     - 0
+     - +5.2 ps (FF)
+     - 0
+     - 0 markers (router)
+     - 21 swaps, 40 added
 
 Records
 =======
@@ -278,4 +286,5 @@ Records
 - ``kit_eco_trial.rst``: eco-kit-1, the kit-update ECO's scripts on route-2.
 - ``route_clean.rst``: route-3, the clean run from a fresh clone, the clock figures after the
   tree, the routed repair's stops on DRT-1231, eco-r3-4, the full-reroute trial
-  eco-r3-full and the marker reroute trial eco-r3-ripA.
+  eco-r3-full the marker reroute trial eco-r3-ripA, and
+  the second-pass trial eco-r3-ripA-2.

@@ -145,6 +145,26 @@ nets that they name lose their wires and the detailed route runs again, while th
 at most three times; only then does it remove every signal wire, and it routes them on their kept
 guides without a new global route.
 
+The marker reroute moved nets that the repair had not changed, and left hold at -0.3 ps at SS on
+an SRAM read register (``u_cache.g_macro[13].u_sram.read_data[44]``, from the macro's ``rd_out``
+through a NAND2 and an OAI21), which the repair had read at +10 ps. So the repair now runs in two
+passes, each in a session of its own, the second on the first pass's result and its extraction
+(commit b6e9711).
+
+eco-r3-ripA-2, a trial of the second pass (``flow/eco_2.tcl``, 7 threads) with eco-r3-ripA's
+database and extraction as the first pass's result: the repair read hold -0.3 ps and added 2 hold
+buffers, 10 delay cells behind scan inputs whose first SI pins the reroute had brought under
+30 ps, and 4 hold buffers after 21 Vt swaps for setup; 40 cells added in all, 796 nets routed.
+The incremental route went 3,963, 256, 156, 22, 5 and 0 markers, with no DRT-1231 and no marker
+round. The flow's extraction of the result read::
+
+   setup_slack_ss_ps 13.2
+   setup_tns_ps 0.0
+   hold_slack_ff_ps 5.2
+   hold_slack_ss_ps 10.3
+   slew_violations 0
+   capacitance_violations 0
+
 Not run
 =======
 
