@@ -313,168 +313,113 @@ if {$removed || $moved_locked} {
   error "eco: $removed cells removed and $moved_locked unchanged cells moved"
 }
 
-if {$touched} {
-  # DETAILED ROUTE
-  # Nets that kept their wires stay as they are in the first iterations, and
-  # the router only reroutes them later where a marker lies on them.
-  # On route-3 the router stopped three times with DRT-1231 on the SE pin of a
-  # flop that the repair had not touched, on a net that kept its wires, with no
-  # new cell within 13 um (read on the database before detailed routing). Why
-  # the pin lost its access point was not found. Such a net loses its wires,
-  # the global router routes it again, and the detailed route starts over. A
-  # net named twice, a ninth round or any other error stops the stage.
-  # tee reads the flags of the command it runs as its own, so the router's
-  # call is wrapped in a procedure without arguments.
-  proc eco_detailed_route {} {
-    global reports
-    detailed_route -droute_end_iter 30 -verbose 1 -output_drc $reports/eco_drc.rpt
-  }
-  set access_nets {}
-  for {set round 1} {1} {incr round} {
-    set route_log $reports/eco_route_$round.log
-    if {![catch {tee -file $route_log eco_detailed_route} message]} {
-      break
-    }
-    if {![file exists $route_log]} {
-      error "eco: detailed route round $round wrote no log: $message"
-    }
-    set log [open $route_log]
-    set text [read $log]
-    close $log
-    if {$round > 8 || ![regexp {DRT-1231\] Pin (\S+)/(\w+) does not have access point} $text -> inst_name pin_name]} {
-      error "eco: detailed route round $round: $message"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-      error "eco: DRT-1231 names $inst_name/$pin_name, which the database does not hold"
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "eco: DRT-1231 on $inst_name/$pin_name, whose net has no wires to remove"
-    }
-    puts "eco: DRT-1231 on $inst_name/$pin_name, net [$net getName] routed again"
-    lappend access_nets [$net getName]
-    odb::dbWire_destroy [$net getWire]
-    global_route -verbose -congestion_report_file $reports/eco_congestion_$round.rpt
-  }
-
-  # CHECKS
-  # The router writes an empty report when it ends clean. A missing report, or
-  # one with text but no marker that this reads, fails the stage.
-  proc count_markers {file} {
-    set report [open $file]
-    set text [read $report]
-    close $report
-    set count [regexp -all -line {^\s*violation type:} $text]
-    if {!$count && [string trim $text] ne ""} {
-      error "eco: no marker read from $file"
-    }
-    return $count
-  }
-  set markers [count_markers $reports/eco_drc.rpt]
-
-  # MARKER REROUTE
-  # On route-3 the incremental route, once past DRT-1231, kept 4,450 markers
-  # (shorts and end-of-line spacing on M2 to M6) unchanged from its fifth to
-  # its thirtieth iteration: the router did not rip up the routed nets that
-  # the new wires met. So every net that a marker names loses its wires, and
-  # the detailed route runs again on the guides that the nets already have.
-  # This repeats while the count of markers falls, three rounds at most.
-  proc marker_nets {file} {
-    set block [ord::get_db_block]
-    set report [open $file]
-    set text [read $report]
-    close $report
-    set nets {}
-    foreach {-> srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-      foreach src [regexp -all -inline {net:\S+} $srcs] {
-        set name [string range $src 4 end]
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          error "eco: marker names net $name, which the database does not hold"
-        }
-        if {![$net isSpecial]} {
-          dict set nets $name $net
-        }
-      }
-    }
-    return [dict values $nets]
-  }
-  set incremental_markers $markers
-  set marker_rounds {}
-  for {set round 1} {$markers && $round <= 3} {incr round} {
-    file rename -force $reports/eco_drc.rpt $reports/eco_drc_before_round_$round.rpt
-    set nets [marker_nets $reports/eco_drc_before_round_$round.rpt]
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: marker round $round, $markers markers, [llength $nets] nets routed again"
-    tee -file $reports/eco_marker_route_$round.log eco_detailed_route
-    set before $markers
-    set markers [count_markers $reports/eco_drc.rpt]
-    lappend marker_rounds "$before:[llength $nets]:$markers"
-    if {$markers >= $before} {
-      break
-    }
-  }
-
-  # FULL REROUTE
-  # A trial on route-3's repaired database that removed every signal wire and
-  # routed globally and in detail again ended with 0 markers in 38 minutes on
-  # 6 threads at 16 GB, but its new global routes cost 29 ps of setup. So a
-  # stage whose marker rounds leave markers removes every signal wire and
-  # routes in detail on the guides that the nets already have; placement
-  # stays as the repair left it.
-  set full_reroute 0
-  if {$markers} {
-    set full_reroute 1
-    write_db $stage_dir/${eco_out}_incremental_failed.odb
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    file rename -force $reports/eco_drc.rpt $reports/eco_drc_incremental.rpt
-    tee -file $reports/eco_full_route.log eco_detailed_route
-    set markers [count_markers $reports/eco_drc.rpt]
-  }
-} else {
-  set markers 0
-  set incremental_markers 0
-  set marker_rounds {}
-  set full_reroute 0
-  set access_nets {}
-}
-check_antennas -report_file $reports/eco_antennas.rpt
-set routed [design_is_routed]
-set moved 0
+# ROUTE SESSIONS
+# Each detailed route runs in a session of its own (flow/eco_route.tcl),
+# which reads the database that the previous one wrote. On route-3 a second
+# detailed route in the repair's session stayed at 4,450 markers from its
+# fifth to its thirtieth iteration, and a third one at 4,783 after its
+# second, while the same reroute in a fresh session ended clean in five
+# iterations (eco-r3-ripA): the router keeps the design that it read first.
+# The rounds:
+# - first: the changed nets and the nets of cells beside them, which lost
+#   their wires above, are routed on their new guides.
+# - access: on route-3 the router stopped with DRT-1231 on the SE pin of a
+#   flop that the repair had not touched, on a net that kept its wires, with
+#   no new cell within 13 um. Why the pin lost its access point was not
+#   found. That net loses its wires, and the route starts over. A net named
+#   twice stops the stage.
+# - markers: where a route ends with markers, every signal net that they
+#   name loses its wires and is routed again, while the count falls, three
+#   times at most.
+# - full: then every signal wire goes, and all nets are routed on the
+#   guides that they already have (a full reroute with new global routes
+#   cost 29 ps of setup on route-3, eco-r3-full).
+# Ten rounds at most. The session that ends with 0 markers checks the
+# result, writes the database and extracts it.
+set start_cells_file $stage_dir/${eco_out}_start_cells.txt
+set start_file [open $start_cells_file w]
 dict for {name state} $start_cells {
-  lassign $state old_master width x y orient
-  set inst [$block findInst $name]
-  if {[[$inst getMaster] getWidth] == $width
-      && [list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-    incr moved
+  lassign $state master width x y orient
+  puts $start_file [list $name $width $x $y $orient]
+}
+close $start_file
+set route_in $stage_dir/${eco_out}_unrouted.odb
+write_db $route_in
+
+set mode [expr {$touched ? "first" : "none"}]
+set access_nets {}
+set marker_rounds {}
+set incremental_markers {}
+set full_reroute 0
+set markers -1
+for {set round 1} {1} {incr round} {
+  if {$round > 10} {
+    error "eco: $markers markers after ten route rounds"
   }
+  set route_out $stage_dir/${eco_out}_route_$round.odb
+  set ::env(ECO_ROUTE_MODE) $mode
+  set ::env(ECO_ROUTE_IN) $route_in
+  set ::env(ECO_ROUTE_OUT) $route_out
+  set ::env(ECO_ROUTE_TAG) $round
+  set ::env(ECO_REPORTS) $reports
+  set ::env(ECO_OUT) $eco_out
+  set ::env(ECO_START_CELLS) $start_cells_file
+  if {$mode eq "markers"} {
+    set ::env(ECO_ROUTE_DRC) $reports/eco_drc_[expr {$round - 1}].rpt
+  }
+  puts "eco: route round $round, mode $mode"
+  if {[catch {exec openroad -no_init -exit -threads [thread_count] flow/eco_route.tcl \
+      > $reports/eco_route_session_$round.log 2>@1} message]} {
+    error "eco: route round $round failed (see eco_route_session_$round.log): $message"
+  }
+  set status_file $reports/eco_route_$round.status
+  if {![file exists $status_file]} {
+    error "eco: route round $round wrote no status"
+  }
+  set status_channel [open $status_file]
+  set status [string trim [read $status_channel]]
+  close $status_channel
+  puts "eco: route round $round: $status"
+  set route_in $route_out
+  if {[regexp {^access (\S+) (\S+)$} $status -> pin net_name]} {
+    if {$net_name in $access_nets} {
+      error "eco: DRT-1231 named $pin on net $net_name twice"
+    }
+    lappend access_nets $net_name
+    set ::env(ECO_ROUTE_NET) $net_name
+    set mode access
+    continue
+  }
+  if {![regexp {^markers (\d+)$} $status -> count]} {
+    error "eco: route round $round: status '$status' not read"
+  }
+  if {$mode in {first access}} {
+    set incremental_markers $count
+  } elseif {$mode eq "markers"} {
+    lappend marker_rounds "$markers:$count"
+  }
+  if {!$count} {
+    set markers 0
+    break
+  }
+  if {$mode eq "full"} {
+    error "eco: $count markers after the full reroute"
+  }
+  if {$mode in {first access} || ($mode eq "markers" && $count < $markers && [llength $marker_rounds] < 3)} {
+    set mode markers
+  } else {
+    set mode full
+    set full_reroute 1
+  }
+  set markers $count
 }
 set changes [open $reports/eco_changes.rpt a]
 puts $changes "access_nets_rerouted [llength $access_nets] $access_nets"
 puts $changes "incremental_route_markers $incremental_markers"
 puts $changes "marker_rounds [llength $marker_rounds] $marker_rounds"
 puts $changes "full_reroute $full_reroute"
-puts $changes "route_markers $markers"
-puts $changes "design_routed $routed"
-puts $changes "unchanged_cells_moved_after_route $moved"
+puts $changes "route_rounds $round"
 close $changes
-if {$markers || !$routed || $moved} {
-  write_db $stage_dir/${eco_out}_failed.odb
-  error "eco: $markers detailed-route markers, routed $routed, $moved unchanged cells moved"
+if {![file exists $stage_dir/$eco_out.odb] || [file mtime $stage_dir/$eco_out.odb] < [file mtime $route_in]} {
+  error "eco: the last route round wrote no $eco_out.odb"
 }
-report_design_area
-
-# The database is written before extraction, which drops the detailed
-# router's patches and left 32,688 V1 enclosure errors in the GDS.
-write_db $stage_dir/$eco_out.odb
-set extract_name $eco_out
-source flow/extract.tcl
