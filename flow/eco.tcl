@@ -346,7 +346,7 @@ close $start_file
 set route_in $stage_dir/${eco_out}_unrouted.odb
 write_db $route_in
 
-set mode [expr {$touched ? "first" : "none"}]
+set route_mode [expr {$touched ? "first" : "none"}]
 set access_nets {}
 set marker_rounds {}
 set incremental_markers {}
@@ -357,17 +357,17 @@ for {set round 1} {1} {incr round} {
     error "eco: $markers markers after ten route rounds"
   }
   set route_out $stage_dir/${eco_out}_route_$round.odb
-  set ::env(ECO_ROUTE_MODE) $mode
+  set ::env(ECO_ROUTE_MODE) $route_mode
   set ::env(ECO_ROUTE_IN) $route_in
   set ::env(ECO_ROUTE_OUT) $route_out
   set ::env(ECO_ROUTE_TAG) $round
   set ::env(ECO_REPORTS) $reports
   set ::env(ECO_OUT) $eco_out
   set ::env(ECO_START_CELLS) $start_cells_file
-  if {$mode eq "markers"} {
+  if {$route_mode eq "markers"} {
     set ::env(ECO_ROUTE_DRC) $reports/eco_drc_[expr {$round - 1}].rpt
   }
-  puts "eco: route round $round, mode $mode"
+  puts "eco: route round $round, mode $route_mode"
   if {[catch {exec openroad -no_init -exit -threads [thread_count] flow/eco_route.tcl \
       > $reports/eco_route_session_$round.log 2>@1} message]} {
     error "eco: route round $round failed (see eco_route_session_$round.log): $message"
@@ -387,28 +387,28 @@ for {set round 1} {1} {incr round} {
     }
     lappend access_nets $net_name
     set ::env(ECO_ROUTE_NET) $net_name
-    set mode access
+    set route_mode access
     continue
   }
   if {![regexp {^markers (\d+)$} $status -> count]} {
     error "eco: route round $round: status '$status' not read"
   }
-  if {$mode in {first access}} {
+  if {$route_mode in {first access}} {
     set incremental_markers $count
-  } elseif {$mode eq "markers"} {
+  } elseif {$route_mode eq "markers"} {
     lappend marker_rounds "$markers:$count"
   }
   if {!$count} {
     set markers 0
     break
   }
-  if {$mode eq "full"} {
+  if {$route_mode eq "full"} {
     error "eco: $count markers after the full reroute"
   }
-  if {$mode in {first access} || ($mode eq "markers" && $count < $markers && [llength $marker_rounds] < 3)} {
-    set mode markers
+  if {$route_mode in {first access} || ($route_mode eq "markers" && $count < $markers && [llength $marker_rounds] < 3)} {
+    set route_mode markers
   } else {
-    set mode full
+    set route_mode full
     set full_reroute 1
   }
   set markers $count

@@ -24,7 +24,7 @@ foreach name {ECO_ROUTE_MODE ECO_ROUTE_IN ECO_ROUTE_OUT ECO_ROUTE_TAG ECO_REPORT
     error "eco_route: $name is not set"
   }
 }
-set mode $::env(ECO_ROUTE_MODE)
+set route_mode $::env(ECO_ROUTE_MODE)
 set reports $::env(ECO_REPORTS)
 set tag $::env(ECO_ROUTE_TAG)
 set eco_out $::env(ECO_OUT)
@@ -57,7 +57,7 @@ proc remove_wire {net} {
     incr removed_wires
   }
 }
-switch -- $mode {
+switch -- $route_mode {
   first -
   none {}
   access {
@@ -94,10 +94,10 @@ switch -- $mode {
     }
   }
   default {
-    error "eco_route: unknown mode $mode"
+    error "eco_route: unknown mode $route_mode"
   }
 }
-puts "eco_route: round $tag, mode $mode, $removed_wires nets lose their wires"
+puts "eco_route: round $tag, mode $route_mode, $removed_wires nets lose their wires"
 
 # DETAILED ROUTE
 # tee reads the flags of the command it runs as its own, so the router's
@@ -107,7 +107,7 @@ proc eco_detailed_route {} {
   global drc_file
   detailed_route -droute_end_iter 30 -verbose 1 -output_drc $drc_file
 }
-if {$mode eq "none"} {
+if {$route_mode eq "none"} {
   set markers 0
 } else {
   set route_log $reports/eco_route_$tag.log
