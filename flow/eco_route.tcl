@@ -102,10 +102,14 @@ puts "eco_route: round $tag, mode $route_mode, $removed_wires nets lose their wi
 # DETAILED ROUTE
 # tee reads the flags of the command it runs as its own, so the router's
 # call is wrapped in a procedure without arguments.
+# A partial route stops after 12 iterations: on route-3 it either ended
+# clean within six or stayed on a fixed count from the fifth on, which the
+# next round takes up. The full reroute has 30.
 set drc_file $reports/eco_drc_$tag.rpt
+set end_iter [expr {$route_mode eq "full" ? 30 : 12}]
 proc eco_detailed_route {} {
-  global drc_file
-  detailed_route -droute_end_iter 30 -verbose 1 -output_drc $drc_file
+  global drc_file end_iter
+  detailed_route -droute_end_iter $end_iter -verbose 1 -output_drc $drc_file
 }
 if {$route_mode eq "none"} {
   set markers 0
@@ -132,7 +136,9 @@ if {$route_mode eq "none"} {
     set status [open $status_file w]
     puts $status "access $inst_name/$pin_name [$net getName]"
     close $status
-    return
+    # openroad runs this file outside a procedure, where return is refused,
+    # so the session ends here.
+    exit 0
   }
   set markers [count_markers $drc_file]
 }
@@ -141,7 +147,7 @@ set status [open $status_file w]
 puts $status "markers $markers"
 close $status
 if {$markers} {
-  return
+  exit 0
 }
 
 # CHECKS
