@@ -157,6 +157,9 @@ set routed [design_is_routed]
 set moved 0
 set start [open $::env(ECO_START_CELLS)]
 foreach line [split [string trim [read $start]] \n] {
+  if {$line eq ""} {
+    continue
+  }
   lassign $line name width x y orient
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
