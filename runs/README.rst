@@ -254,6 +254,14 @@ gives cells and macros together.
      - 0
      - 0 markers (router)
      - 21 swaps, 40 added
+   * - eco-r3-5
+     - clean run's routed repair, both passes, each route in a session of its own, flow's extraction
+     - +15.0 ps
+     - 0
+     - +5.4 ps (FF)
+     - 0
+     - 0 markers (router)
+     - 85 swaps, 77 added
 
 Records
 =======
@@ -286,5 +294,5 @@ Records
 - ``kit_eco_trial.rst``: eco-kit-1, the kit-update ECO's scripts on route-2.
 - ``route_clean.rst``: route-3, the clean run from a fresh clone, the clock figures after the
   tree, the routed repair's stops on DRT-1231, eco-r3-4, the full-reroute trial
-  eco-r3-full the marker reroute trial eco-r3-ripA, and
-  the second-pass trial eco-r3-ripA-2.
+  eco-r3-full the marker reroute trial eco-r3-ripA, the
+  second-pass trial eco-r3-ripA-2, and the clean run's routed repair eco-r3-5.

@@ -165,9 +165,49 @@ round. The flow's extraction of the result read::
    slew_violations 0
    capacitance_violations 0
 
+The router's state. In a flow run of commit b6e9711 the marker round, a third detailed route in
+the same session, counted 14,608, 5,136 and 4,783 markers in its first three iterations, where
+eco-r3-ripA, the same reroute in a fresh session, had counted 10,158, 686 and 333; the run was
+ended there. The first route of eco-r3-4's session had stopped with DRT-1231, and its second
+stayed on 4,450 from the fifth iteration on. The router keeps the design that it read in its
+first call of a session and does not read the removed wires again, so every detailed route of the
+stage now runs in a session of its own (``flow/eco_route.tcl``, commit 9e6b944 and the fixes up
+to 27a2385), each reading the database that the previous one wrote.
+
+eco-r3-5 (commit 27a2385, the clean clone's build, 8 threads), first pass:
+
+- The repair made the same edits as eco-r3-4: 70 Vt swaps, 67 cells added (16 delay cells behind
+  scan inputs), 1,839 nets without wires.
+- Route round 1 stopped with DRT-1231 on the SE pin of ``u_ahb.slave.ahb_hrdata[15]`` (net
+  ``net7953``), as before.
+- Route round 2, in a new session with that net's wires removed, went 6,240, 284, 145, 2 and 0
+  markers in five iterations (9 min 36 s of routing).
+- No marker round and no full reroute were needed. The stage took 29 min 22 s at 16.2 GB peak,
+  after 2 min 46 s for the extraction of its input.
+- The flow's extraction of its result (``eco_1``) read::
+
+   setup_slack_ss_ps 4.2
+   setup_tns_ps 0.0
+   hold_slack_ff_ps 3.0
+   hold_slack_ss_ps 3.2
+   slew_violations 0
+   capacitance_violations 0
+
+eco-r3-5, second pass (``eco_2``, reports in ``reports/eco_2``): the repair read hold at 3.0 ps and
+added 4 hold buffers, 3 delay cells behind scan inputs and 2 hold buffers after 15 Vt swaps for
+setup; 10 cells added in all, 227 nets routed in one session, whose markers went 1,354, 33, 11, 1,
+1 and 0. The stage took 18 min 47 s. The flow's extraction of ``eco.odb`` read::
+
+   setup_slack_ss_ps 15.0
+   setup_tns_ps 0.0
+   hold_slack_ff_ps 5.4
+   hold_slack_ss_ps 10.9
+   slew_violations 0
+   capacitance_violations 0
+
 Not run
 =======
 
-The final stage, the views, the whole sign-off of both levels, the own checks on the final
-database and the kit-update ECO level have not run on route-3. No figure of the README's table
-comes from a sign-off of route-3 yet.
+The final stage, the views, the whole sign-off of both levels and the kit-update ECO level follow
+in the same clean run; their results are recorded in the README and in ``runs/signoff.csv`` once
+they end.
