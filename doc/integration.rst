@@ -117,22 +117,23 @@ the sign-off run.
      - Port registers, farthest from the mean
    * - ``clk``
      - SS
-     - 437.1 ps
-     - 24.3 ps (518 registers)
+     - 415.9 ps
+     - 42.9 ps (519 registers)
    * - ``clk``
      - FF
-     - 251.8 ps
-     - 17.4 ps
+     - 242.4 ps
+     - 36.0 ps
    * - ``hclk``
      - SS
-     - 139.6 ps
+     - 141.5 ps
      - 3.3 ps (79 registers)
    * - ``hclk``
      - FF
-     - 92.8 ps
-     - 3.4 ps
+     - 95.8 ps
+     - 2.8 ps
 
-All of them are route-2 figures. The SRAM clock pins are clocked ahead of the registers on a trunk
+All of them are figures of the clean run signoff-3 (commit 27a2385); sign-off read the mean
+``clk`` arrival as 415.9 ps at SS, 304.9 ps at TT and 242.4 ps at FF. The SRAM clock pins are clocked ahead of the registers on a trunk
 of their own (specification, section SRAM clock advance) and do not count into the mean.
 
 
@@ -261,15 +262,15 @@ and 2.5 mW added for each of the 22 SRAMs.
      - Share used
      - Place
    * - ``VDD``
-     - 13.6 mV, 1.94%
-     - 65%
-     - ``sram_clock_gate_4``
+     - 12.7 mV, 1.81%
+     - 60%
+     - ``u_scratch.g_macro[5].u_sram.macro``
    * - ``VSS``
-     - 9.96 mV, 1.42%
-     - 47%
-     - ``u_scratch.g_macro[3].u_sram.macro``
+     - 10.5 mV, 1.50%
+     - 50%
+     - ``u_scratch.g_macro[5].u_sram.macro``
 
-Both rows are route-2 figures, with 97.2 mW in all at the typical corner, or about 139 mA on each
+Both rows are figures of the clean run signoff-3, with 97.0 mW in all at the typical corner, or about 139 mA on each
 rail. The chip's drop from its supply down to the block's M9 pins adds to the block's own, so the
 chip budget for that path must leave room for the block's 3%.
 

@@ -262,6 +262,14 @@ gives cells and macros together.
      - 0
      - 0 markers (router)
      - 85 swaps, 77 added
+   * - signoff-3
+     - clean run at 27a2385, final, views and whole sign-off of the base level (FAIL: clock-pin slew)
+     - +15.0 ps
+     - 0
+     - +6.1 ps (FF)
+     - 0
+     - 0
+     - 87,027 cells, 56.08% (sign-off's count)
 
 Records
 =======
@@ -294,5 +302,8 @@ Records
 - ``kit_eco_trial.rst``: eco-kit-1, the kit-update ECO's scripts on route-2.
 - ``route_clean.rst``: route-3, the clean run from a fresh clone, the clock figures after the
   tree, the routed repair's stops on DRT-1231, eco-r3-4, the full-reroute trial
-  eco-r3-full the marker reroute trial eco-r3-ripA, the
+  eco-r3-full, the marker reroute trial eco-r3-ripA, the
   second-pass trial eco-r3-ripA-2, and the clean run's routed repair eco-r3-5.
+- ``signoff_clean.rst``: signoff-3, the base level's whole sign-off in the clean run, its one miss
+  (clock-pin slew on the SRAM read registers) with its cause, the own checks and the clock figures,
+  and the picture ``signoff_clean.png``.

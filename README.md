@@ -9,46 +9,50 @@ in the cycles that the steps leave idle. The block is built on ASAP7 at 800 MHz 
 `fakeram_256x64` macros. The design is described in `doc/specification.rst`, and its ports and
 registers in `doc/interface.rst`.
 
-![Routed eie_engine, run route-3 after detailed routing](runs/route_clean.png)
+![Routed eie_engine, clean run signoff-3, final database](runs/signoff_clean.png)
 
-The block is **not signed off**, and neither is its kit-update ECO. The RTL is frozen and the
-outline is fixed at 276.21 x 184.14 um (3:2) around a 269.73 x 179.82 um core. The last whole
-sign-off run is route-2's, on the earlier 274.05 um die, and its figures are those in the table
-below. The clean run from a fresh clone (route-3, `runs/route_clean.rst`) built the current flow
-through detailed routing with 0 violations: the flow's extraction read setup -11.6 ps at SS, hold
--0.6 ps at FF and no slew pin over the limit. The routed repair has not yet ended clean: its
-incremental route left 4,450 router markers (eco-r3-4), and a trial that routed every signal net of
-the repaired database again ended with 0 markers but setup -14.0 ps and hold -17.7 ps in the flow's
-extraction (eco-r3-full). Its sign-off, views and the ECO level were not run. Synthesis now keeps every register's name, which
-proved all registers and macro inputs against the RTL on the scan-stage database
-(`runs/rtl_compare.rst`). `signoff/pending` says what is open.
+The block is **not signed off**. The RTL is frozen and the outline is fixed at 276.21 x 184.14 um
+(3:2) around a 269.73 x 179.82 um core. The clean run signoff-3 (`make -j2 signoff` from a fresh
+clone at commit 27a2385, `runs/signoff_clean.rst`) built the base level from the sources and ran
+its whole sign-off: setup, hold, data slew, capacitance, DRC, LVS, IR drop, the RTL comparison and
+every own check pass, and one check fails: clock-pin slew at the typical corner, 546 of 10,775
+clock pins over the 60 ps limit (worst 252.8 ps on an SRAM read-data register), because each
+SRAM's 65 read registers hang on one buffer across about 80 um. Mending it means building the
+clock tree again, which did not fit this run; it is listed in `signoff/pending`. The kit-update
+ECO level's state is given below the table. `signoff/pending` says what is open.
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are listed in `runs/README.rst`.
+Each figure names the run that made it. The runs are listed in `runs/README.rst`. signoff-3 is
+the sign-off of the base level inside the clean run at commit 27a2385.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup in `func` and `shift` at SS, TT and FF, extracted, 5% OCV | met | +1.2 ps worst (sign-off), +3.7 ps in the flow's final stage | route-2, `runs/route_final.rst` |
-| Hold at FF and SS, extracted | met | -3.1 ps at FF on 3 `fill_data` port paths, -12.7 ps in shift on `rst_n` (open) | route-2 sign-off |
-| Slew | at most 0.32 ns | 90 pins over, worst 0.393 ns on route-2; 0 over on route-3 (flow's extraction, before the routed repair) | route-2 sign-off, route-3 |
-| DRC, LVS | no class of error beyond a stock block's | both pass (the deck ran on 107 of 532 windows, and ASAP7 has no device-level LVS deck) | route-2 sign-off |
-| Static IR drop | at most 3% | 1.94% on VDD, 1.42% on VSS (estimate, typical-only SRAM power) | route-2 sign-off |
-| Step period, sustained workload | at most 200 cycles | 200 | bench run `test=workload` |
-| Step latency, acceptance to last beat | at most 116 cycles | 106 | bench run `test=workload` |
-| Recompute, last fill beat to first hit, six squarings, a computed step every 200 cycles | at most 40,000 cycles | 35,034 | bench run `test=workload` |
-| SLVT share of cells | at most 28% | 11.75% | route-2, `scripts/slvt_share.tcl` |
-| Cells | 79,565 planned (specification), 100,000 ceiling | 79,002 synthesized | route-3 |
-| Utilization, 3:2 outline | 54% | 54.88% on 269.73 x 179.82 um, die 276.21 x 184.14 um | route-3 placement, `scripts/check_floorplan.tcl` |
-| SRAM clock advance at FF | at least 70 ps | 79.8 ps after the tree, placement parasitics (190.7 ps at SS); 103.7 ps routed on route-2 | route-3 `cts.odb`, `scripts/clock_report.tcl` |
-| M7 tracks reserved for top-level routes | one third, evenly spread | 1,424 of 4,282, 16 in every 48, no signal on them | route-2, `scripts/m7_reservation.tcl` |
-| Scan chains | at most 600 flops, one clock each | 32 chains, 105 to 341 flops, all shift | route-2, `scripts/scan_shift_sim` |
-| Line and branch coverage | at least 90% | 99.68% and 99.58% | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run --only mutants` |
+| Setup in `func` and `shift` at SS, TT and FF, extracted, 5% OCV | met | +15.0 ps worst (`func` at SS); +162.4 TT, +240.6 FF; `shift` +798.5 ps or more; TNS 0 everywhere | signoff-3 |
+| Hold at SS, TT and FF in both modes | met | +6.1 ps worst (FF), +9.3 TT, +10.9 SS | signoff-3 |
+| Data slew | at most 0.32 ns | 0 pins over, worst 0.299 ns | signoff-3 |
+| Clock-pin slew at typical | at most 60 ps | 252.8 ps, 546 of 10,775 pins over (open) | signoff-3 |
+| DRC, LVS | no class of error beyond a stock block's | both pass (the deck ran on 107 of 532 windows, and ASAP7 has no device-level LVS deck) | signoff-3 |
+| Static IR drop | at most 3% per rail | 1.81% on VDD, 1.50% on VSS (estimate, typical-only SRAM power) | signoff-3 |
+| Step period, sustained workload | at most 200 cycles | 200 | signoff-3 bench |
+| Step latency, acceptance to last beat | at most 116 cycles | 106 | signoff-3 bench |
+| Recompute, last fill beat to first hit, six squarings, a computed step every 200 cycles | at most 40,000 cycles | 35,034 | signoff-3 bench |
+| SLVT share of cells | at most 28% | 10.14% (8,826 of 87,027) | signoff-3, `scripts/slvt_share.tcl` |
+| Cells | 79,565 planned (specification), 100,000 ceiling | 79,002 synthesized, 87,027 placed | signoff-3 |
+| Utilization, 3:2 outline | 54% | 54.88% on 269.73 x 179.82 um, die 276.21 x 184.14 um | signoff-3, `scripts/check_floorplan.tcl` |
+| SRAM clock advance at FF | at least 70 ps | 90.7 ps (199.1 ps at SS) | signoff-3, `scripts/clock_report.tcl` |
+| M7 tracks reserved for top-level routes | one third, evenly spread | 33.27%, 16 in every 48, no signal on them | signoff-3, `scripts/m7_reservation.tcl` |
+| Scan chains | at most 600 flops, one clock each | 32 chains, 103 to 345 flops, all shift | signoff-3, `scripts/scan_shift_sim` |
+| Line and branch coverage | at least 90% | 99.68% and 99.58% | signoff-3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-3 |
 
 The bench figures come from the bench as run by sign-off. Every figure that uses the SRAM timing
 rests on the macro's typical-only view and is an estimate. The verification is described in
 `doc/verification.rst`, and the own checks in `doc/own_checks.rst`.
+
+### Kit-update ECO level
+
+ECO_STATUS_PLACEHOLDER
 
 ## Running
 
