@@ -13,6 +13,13 @@ base level's ``signoff run signoff/eie_engine.toml`` ran inside it; its verdict 
 - ``record`` was open on its row: ``runs/signoff.csv`` held route-2's figures.
 - ``clocks`` failed on clock-pin slew at the typical corner (below). It is the one miss.
 
+A second whole run on the same build, ``signoff run signoff/eie_engine.toml --record`` at commit
+d4a31a0 (the slack and record rows gone from ``signoff/pending``, the clock row added), wrote the
+16 figures of ``runs/signoff.csv`` and ended::
+
+   SIGNOFF OPEN eie_engine (not signed off): 27 passed; open: clocks; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
 Timing (sign-off, extracted, 5% OCV; ns)::
 
    setup_slack_func_SS_ns 0.015049   setup_slack_shift_SS_ns 0.798509
