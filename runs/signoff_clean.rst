@@ -80,3 +80,60 @@ Clock figures from ``scripts/clock_report.tcl`` on ``final.odb`` with its SPEF::
    hold at SRAM inputs, ss, worst slack 207.0 ps; ff, 69.4 ps
 
 The picture ``signoff_clean.png`` is this run's final database (``make final-image``).
+
+Kit-update ECO level in the same clean run (signoff-eco-1)
+----------------------------------------------------------
+
+The ECO started from the base's ``final.odb`` on the derived kit (``make kit``: 78 banned cells,
+wire capacitance raised 10% on M1 to M3 and 6% on M4 to M7). The flow's extraction of its start on
+the updated kit (``build/eco/reports/eco_input_figures.rpt``) read::
+
+   setup_slack_ss_ps -13.1     (base, same extraction on its own kit: +15.0)
+   setup_tns_ps -161.2
+   hold_slack_ff_ps 6.2
+   hold_slack_ss_ps 9.1
+   slew_violations 0, slew_slack_ps 3.8 (base 20.8)
+
+So the capacitance change cost 28 ps of setup at SS and 17 ps of slew margin. The routed repair:
+
+- first pass: 209 Vt swaps, 1 cell resized (``fanout1895``, which legalization moved), 27 cells
+  added, 855 nets routed in one session with 0 markers; its extraction read setup +5.0 ps, hold
+  +3.9 ps at FF and +2.1 ps at SS, slew slack 0.1 ps;
+- second pass: 13 Vt swaps, 16 cells added, 383 nets; the first route stopped with DRT-1231 on
+  ``g_lane[1].u_lane.fma.s2_addend[46]/SI`` (net ``_008117_``), and the second session, with that
+  net's wires removed, ended with 0 markers; its extraction read setup +9.4 ps, hold +4.9 ps at FF
+  and +3.8 ps at SS, slew slack 17.7 ps.
+
+Banned cells (``scripts/banned_cells.tcl``): none of the 78 among the base final database's
+instances, and none among the ECO's. The base flow keeps every ``*xp*`` cell and ``ICGx1`` out, so
+no mapping was needed.
+
+Its sign-off inside the make run (``signoff run signoff/eie_engine_eco.toml``) ended::
+
+   SIGNOFF FAIL eie_engine_eco (not signed off): 27 passed; failed: frozen, clocks, record
+
+- ``frozen``: pins, pin order, outline, logic and placement passed (0 changes; ``fanout1895``
+  excepted), and the item ``listed`` failed: ``FILLER*`` in the exceptions matched no change. It
+  was removed (commit c552776).
+- ``clocks``: clock-pin slew at typical, 268.54 ps, 578 of 10,775 pins over 60 ps: the base's
+  miss, a little worse with the raised capacitance.
+- ``record``: no figures of the level had been recorded yet.
+
+Figures (ns unless named)::
+
+   setup_slack_func_SS_ns 0.00939    setup_slack_shift_SS_ns 0.790344
+   setup_slack_func_TT_ns 0.155229   setup_slack_shift_TT_ns 0.939933
+   setup_slack_func_FF_ns 0.232545   setup_slack_shift_FF_ns 1.022138
+   hold_slack_func_SS_ns  0.003344   (shift the same)
+   hold_slack_func_TT_ns  0.005151
+   hold_slack_func_FF_ns  0.005143
+   ir drop/VDD 1.814 % (12.7 mV), drop/VSS 1.5007 % (10.5 mV)
+   drc 0 violations; lvs 0 shorts, 0 opens; data slew worst 0.3023 ns at SS (0.32)
+   cells_added 43, cells_resized 223 (Vt swaps counted), cells_moved 1, nets_rerouted 1055
+
+TNS is 0 in every mode and corner. Own checks on the ECO's ``final.odb``: SLVT 10.39% (9,048 of
+87,070), M7 reservation, scan chains and scan shift, pins, macro pairs, outline and die pass. The
+floorplan check's utilization item failed there, 56.08% against its 54 +- 1: that item judges the
+placed database (54.88% in the base), and on a final database it counts the clock tree and the
+repairs' cells, which the base's final database carries too (sign-off read 56.08% on both). It
+is listed as a miss, not mended.
