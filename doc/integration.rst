@@ -404,9 +404,20 @@ Floorplan.
 Differences of the ECO level
 ============================
 
-The ECO level has not been built from a base final database yet, so no figure of it is given here.
-Its scripts ran on route-2's final database only, with the flow's own extraction (run eco-kit-1 in
-the project's run records). What follows is what the scripts do, read from them.
+The ECO level was built from the base final database in the clean run at commit 27a2385 and
+signed off there (run records, signoff-eco-1). It is not signed off: it keeps the base's clock
+tree and with it the base's clock-pin slew miss (268.5 ps at typical against 60 ps). Its own
+figures, which integration should use for this level:
+
+- setup slack +9.4 ps at SS, +155.2 ps at TT, +232.5 ps at FF in ``func``; hold +3.3 ps at SS,
+  +5.2 ps at TT, +5.1 ps at FF, in both modes; TNS 0;
+- mean ``clk`` arrival 422.2 ps at SS, 309.2 ps at TT, 245.7 ps at FF, and ``hclk`` 145.9, 115.2
+  and 98.6 ps (6 ps, 4 ps and 3 ps later than the base's);
+- static IR drop 1.81% on VDD and 1.50% on VSS, 97.3 mW at the typical corner;
+- 43 cells added, 222 Vt swaps, one cell resized (``fanout1895``, moved by legalization), 1,055
+  nets routed again; no banned cell before or after.
+
+What follows is what the scripts do, read from them.
 
 - The updated kit is derived at build time into ``build/kit`` (``make kit``): the xp33
   AND-OR-invert and OR-AND-invert gates, ``A2O1A1Ixp33``, ``O2A1O1Ixp33`` and ``ICGx1`` are
