@@ -52,7 +52,26 @@ rests on the macro's typical-only view and is an estimate. The verification is d
 
 ### Kit-update ECO level
 
-ECO_STATUS_PLACEHOLDER
+The kit-update ECO level (`make kit-eco`, `signoff/eie_engine_eco.toml`) was built from the base's
+final database in the same clean run (signoff-eco-1, `runs/signoff_clean.rst`). The raised wire
+capacitance cost 28 ps of setup at SS (-13.1 ps before the repair, flow's extraction); two
+routed-repair passes made 222 Vt swaps, resized one cell and added 43, routing 1,238 nets again,
+with no banned cell before or after. It is **not signed off** either:
+
+| Target | Limit | Measured on the ECO level | Run |
+|---|---|---|---|
+| Setup, all modes and corners | met | +9.4 ps worst (`func` at SS), TNS 0 | signoff-eco-1 |
+| Hold, all modes and corners | met | +3.3 ps worst (SS) | signoff-eco-1 |
+| Data slew, capacitance | 0.32 ns, Liberty's | 0 over, worst 0.302 ns | signoff-eco-1 |
+| Clock-pin slew at typical | at most 60 ps | 268.5 ps, 578 pins over (open, inherited) | signoff-eco-1 |
+| DRC, LVS | as the base | both pass | signoff-eco-1 |
+| Static IR drop | at most 3% per rail | 1.81% VDD, 1.50% VSS | signoff-eco-1 |
+| SLVT share | at most 28% | 10.39% | signoff-eco-1, `scripts/slvt_share.tcl` |
+| Frozen pins, order, outline, logic, placement | unchanged | 0 changes, one resized cell excepted | signoff-eco-1 |
+| Utilization (floorplan check on the final database) | 54 +- 1% | 56.08% (fails; the base's final database reads the same, the target is judged at placement) | signoff-eco-1 |
+
+Release 1.0 was not made: `signoff run --release` needs both levels with nothing open, and the
+clock-pin slew miss has had no attempt at a fix yet.
 
 ## Running
 
