@@ -88,8 +88,9 @@ listed in `flow/README.rst`.
 
 `make signoff` builds the block from the sources to GDS and views, then runs the whole
 `signoff run signoff/eie_engine.toml` and every own check on the final database, and gathers the
-hand-off reports into `build/reports/base` (`make reports`). It takes about
-two hours on 8 threads and stays out of CI. `make -j2 signoff` builds the kit-update ECO while the base level is signed off.
+hand-off reports into `build/reports/base` (`make reports`). The clean run
+signoff-3 took 2 h 33 min for both levels on 8 threads a stage (the base level's sign-off ended
+after about 1 h 45 min), with `-j2`. It stays out of CI. `make -j2 signoff` builds the kit-update ECO while the base level is signed off.
 
 ## Tools
 
