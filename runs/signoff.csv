@@ -15,3 +15,19 @@ eie_engine,setup_slack_ns,0.015049
 eie_engine,synth_cells,79002
 eie_engine,timed_endpoints,46740
 eie_engine,wire_length_um,747954
+eie_engine_eco,bench_recompute_cycles,35034
+eie_engine_eco,bench_step_latency,106
+eie_engine_eco,bench_step_period,200
+eie_engine_eco,cell_area_um2,11640.8
+eie_engine_eco,core_area_um2,48502.8
+eie_engine_eco,die_area_um2,50861.3
+eie_engine_eco,excepted_endpoints,367
+eie_engine_eco,exceptions,14
+eie_engine_eco,hold_slack_ns,0.003344
+eie_engine_eco,max_delays_ns,1.25
+eie_engine_eco,period_ns,1.25
+eie_engine_eco,power_mw,97.2662
+eie_engine_eco,setup_slack_ns,0.00939
+eie_engine_eco,synth_cells,79002
+eie_engine_eco,timed_endpoints,46740
+eie_engine_eco,wire_length_um,748061

@@ -137,3 +137,10 @@ floorplan check's utilization item failed there, 56.08% against its 54 +- 1: tha
 placed database (54.88% in the base), and on a final database it counts the clock tree and the
 repairs' cells, which the base's final database carries too (sign-off read 56.08% on both). It
 is listed as a miss, not mended.
+
+A second whole run of the ECO level on the same build, ``signoff run signoff/eie_engine_eco.toml
+--record`` at commit 796c156 (``FILLER*`` gone from the exceptions, the ECO's record row gone from
+``signoff/pending``), wrote its 16 figures to ``runs/signoff.csv`` and ended::
+
+   SIGNOFF OPEN eie_engine_eco (not signed off): 28 passed; open: clocks; not applicable:
+   antenna, rebuilt, levels, faults, record
