@@ -18,7 +18,9 @@ its whole sign-off: setup, hold, data slew, capacitance, DRC, LVS, IR drop, the 
 every own check pass, and one check fails: clock-pin slew at the typical corner, 546 of 10,775
 clock pins over the 60 ps limit (worst 252.8 ps on an SRAM read-data register), because each
 SRAM's 65 read registers hang on one buffer across about 80 um. Mending it means building the
-clock tree again, which did not fit this run; it is listed in `signoff/pending`. The kit-update
+clock tree again, which did not fit this run; it is listed in `signoff/pending`, and the record
+runs of both levels on that build end SIGNOFF OPEN with only that check open (their figures are in
+`runs/signoff.csv`). The kit-update
 ECO level's state is given below the table. `signoff/pending` says what is open.
 
 ## Targets and results
