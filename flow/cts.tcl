@@ -82,8 +82,136 @@ while {[llength $left]} {
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set leaf_count 0
+set read_buffer_count 0
+set read_chains {}
+
+# READ REGISTER TREE
+# The 65 wrapper registers of a macro do not stay beside it: the placer
+# spreads some macros' registers over 126 x 69 um towards their loads. On
+# one BUFx12f their net reached 253 ps of clock slew at typical in the clean
+# run, against the 60 ps limit. They are split here by repeated halving at
+# the median of the longer side, and every half gets a BUFx6f at its centre,
+# so each net carries two buffers or a leaf of 4 to 16 registers over a
+# short span. A pair takes the fewest levels (2 to 4) at which every leaf of
+# both its macros spans at most 20 um (width plus height), so that both
+# macros' registers sit equally deep.
+set read_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set read_leaf_span [ord::microns_to_dbu 20]
+
+proc term_location {term} {
+  lassign [[$term getInst] getLocation] x y
+  return [list $x $y]
+}
+
+proc split_terms {terms} {
+  set xs {}
+  set ys {}
+  foreach term $terms {
+    lassign [term_location $term] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set keyed {}
+  foreach term $terms {
+    lappend keyed [list [lindex [term_location $term] $axis] [$term getId] $term]
+  }
+  set sorted {}
+  foreach item [lsort -command compare_keys $keyed] {
+    lappend sorted [lindex $item 2]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc compare_keys {a b} {
+  foreach index {0 1} {
+    set difference [expr {[lindex $a $index] - [lindex $b $index]}]
+    if {$difference != 0} {
+      return [expr {$difference < 0 ? -1 : 1}]
+    }
+  }
+  return 0
+}
+
+proc span {terms} {
+  set xs {}
+  set ys {}
+  foreach term $terms {
+    lassign [term_location $term] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+proc leaf_groups {terms levels} {
+  if {$levels == 0} {
+    return [list $terms]
+  }
+  set groups {}
+  foreach half [split_terms $terms] {
+    lappend groups {*}[leaf_groups $half [expr {$levels - 1}]]
+  }
+  return $groups
+}
+
+proc read_tree_levels {register_sets} {
+  global read_leaf_span
+  for {set levels 2} {$levels < 4} {incr levels} {
+    set fits 1
+    foreach registers $register_sets {
+      foreach group [leaf_groups $registers $levels] {
+        if {[span $group] > $read_leaf_span} {
+          set fits 0
+        }
+      }
+    }
+    if {$fits} {
+      return $levels
+    }
+  }
+  return 4
+}
+
+# Builds the tree below net and returns the input pins of its top buffers.
+proc read_tree {terms net name levels} {
+  global block read_buffer_master read_buffer_count
+  if {$levels == 0} {
+    foreach term $terms {
+      $term connect $net
+    }
+    return {}
+  }
+  set tops {}
+  set side 0
+  foreach half [split_terms $terms] {
+    set sum_x 0
+    set sum_y 0
+    foreach term $half {
+      lassign [term_location $term] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $read_buffer_master "${name}_$side"]
+    $buffer setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    lappend tops [$buffer findITerm A]
+    set below [odb::dbNet_create $block "${name}_$side"]
+    $below setSigType CLOCK
+    [$buffer findITerm Y] connect $below
+    incr read_buffer_count
+    read_tree $half $below "${name}_$side" [expr {$levels - 1}]
+    incr side
+  }
+  return $tops
+}
 set core [$block getCoreArea]
 set middle_x [expr {([$core xMin] + [$core xMax] - [ord::microns_to_dbu $east_block]) / 2}]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -108,30 +236,25 @@ foreach pair $pairs {
   $pin connect $gated
   $mate connect $gated
 
-  # One buffer per macro clocks its wrapper registers, from its centre.
+  # Each macro's wrapper registers get a binary tree of their own (see READ
+  # REGISTER TREE below), the same depth for both macros of the pair.
+  set levels [read_tree_levels [list \
+    [dict get $wrapper_clocks $pin] [dict get $wrapper_clocks $mate]]]
+  set tops {}
+  set pair_registers {}
   foreach macro_pin [list $pin $mate] {
     set registers [dict get $wrapper_clocks $macro_pin]
-    set sum_x 0
-    set sum_y 0
-    foreach term $registers {
-      lassign [[$term getInst] getLocation] register_x register_y
-      incr sum_x $register_x
-      incr sum_y $register_y
-    }
     set macro_name [[$macro_pin getInst] getName]
-    set leaf [odb::dbInst_create $block $leaf_master "sram_read_clock_buffer_$leaf_count"]
-    $leaf setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
-    $leaf setPlacementStatus PLACED
-    [$leaf findITerm A] connect $gated
-    set leaf_net [odb::dbNet_create $block "sram_read_clock_$leaf_count"]
-    $leaf_net setSigType CLOCK
-    [$leaf findITerm Y] connect $leaf_net
+    set before $read_buffer_count
+    lappend tops {*}[read_tree $registers $gated "sram_read_clock_buffer_$leaf_count" $levels]
     foreach term $registers {
-      $term connect $leaf_net
+      lappend pair_registers [sta::find_pin "[[$term getInst] getName]/CLK"]
     }
-    puts "cts: [llength $registers] wrapper registers of $macro_name behind [$leaf getName]"
+    puts "cts: [llength $registers] wrapper registers of $macro_name behind\
+      [expr {$read_buffer_count - $before}] buffers in $levels levels, [expr {1 << $levels}] leaves"
     incr leaf_count
   }
+  dict set read_chains $count [list $gated $tops $pair_registers 0]
   if {$x > $east_x} {
     set group east
   } else {
@@ -270,24 +393,7 @@ puts "cts: $stage delay buffers ahead of the register tree"
 # until the pair's mean at FF is between 20 and 10 ps ahead of the tree's,
 # which puts them about 150 ps after the macro at SS. Scan inputs that still
 # miss hold across the boundary get delay cells of their own after repair.
-set read_chains {}
-for {set pair 0} {$pair < $count} {incr pair} {
-  set gated [$block findNet "sram_clock_$pair"]
-  set leaves {}
-  set registers {}
-  foreach term [$gated getITerms] {
-    set leaf [$term getInst]
-    if {[string match sram_read_clock_buffer_* [$leaf getName]]} {
-      lappend leaves $term
-      foreach load [[[$leaf findITerm Y] getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          lappend registers [sta::find_pin "[[$load getInst] getName]/CLK"]
-        }
-      }
-    }
-  }
-  dict set read_chains $pair [list $gated $leaves $registers 0]
-}
+puts "cts: $read_buffer_count buffers in the wrapper register trees"
 
 proc pair_lags {} {
   global read_chains
