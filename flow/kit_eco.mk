@@ -49,7 +49,8 @@ eco-signoff-run: $(KIT_DIR)/setRC.tcl
 eco-checks: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory -k own-checks check-banned CHECK_DB=$(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory check-banned CHECK_DB=$(FLOW_DIR)/final.odb
-	CHECK_DB=$(ECO_DIR)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	CHECK_DB=$(ECO_DIR)/final.odb UTILIZATION_DB=$(FLOW_DIR)/place.odb \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
 	STAGE_DIR=$(ECO_DIR) CLOCK_DB=$(ECO_DIR)/final.odb CLOCK_SPEF=$(ECO_DIR)/final.spef \
 	  openroad -no_init -exit -threads $(BACKEND_THREADS) scripts/clock_report.tcl
 

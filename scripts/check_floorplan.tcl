@@ -97,7 +97,25 @@ result [expr {abs($die_aspect - $target_aspect) < 0.0005}] die_outline \
   [format "die %.3f x %.3f um, ratio %.4f" [um [$die dx]] [um [$die dy]] $die_aspect]
 
 # UTILIZATION
-set counted_area 0
+# The target is the outline's, fixed at RTL freeze from the placed design,
+# so it is judged on a placed database. For a level that is not placed
+# again, such as the kit-update ECO, UTILIZATION_DB names the placed
+# database of the level it starts from, and the checked database's own
+# figure is printed beside it for information.
+proc counted_utilization {block} {
+  set counted_area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isCore]} {
+      continue
+    }
+    if {[$master getType] ni {CORE_SPACER}} {
+      set counted_area [expr {$counted_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return [expr {100.0 * $counted_area / [[$block getCoreArea] area]}]
+}
+
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -106,16 +124,29 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } elseif {[$master isCore]} {
     lappend cells $inst
-  } else {
-    continue
-  }
-  if {[$master getType] ni {CORE_SPACER}} {
-    set counted_area [expr {$counted_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
-set utilization [expr {100.0 * $counted_area / [$core area]}]
+set utilization [counted_utilization $block]
+set utilization_source $database
+if {[info exists ::env(UTILIZATION_DB)]} {
+  if {![file exists $::env(UTILIZATION_DB)]} {
+    puts "FAIL utilization: $::env(UTILIZATION_DB) does not exist"
+    exit 1
+  }
+  puts [format "INFO utilization of %s: %.2f%% of the core" $database $utilization]
+  set placed_db [odb::dbDatabase_create]
+  odb::read_db $placed_db $::env(UTILIZATION_DB)
+  set placed_block [[$placed_db getChip] getBlock]
+  if {[[$placed_block getCoreArea] area] != [$core area]} {
+    puts "FAIL utilization: $::env(UTILIZATION_DB) has another core area"
+    exit 1
+  }
+  set utilization [counted_utilization $placed_block]
+  set utilization_source $::env(UTILIZATION_DB)
+}
 result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-  [format "%.2f%% of the core (target %.0f +- %.0f)" $utilization $target_utilization $utilization_tolerance]
+  [format "%.2f%% of the core in %s (target %.0f +- %.0f)" $utilization \
+    [file tail $utilization_source] $target_utilization $utilization_tolerance]
 
 # MACRO PAIRS
 # Every macro is upright and faces a partner across a pin channel: MY on
