@@ -817,8 +817,13 @@ tree and arrives about as late, so a chain of ``BUFx2`` goes ahead of every othe
 port, one buffer at a time, until the least advance at FF is 70 ps with placement parasitics.
 
 The read data registers in each SRAM wrapper (65 per macro) leave the register tree. On it they
-were its latest sinks and took thousands of hold buffers. They hang on one buffer per macro behind
-their pair's gate, with ``BUFx2`` between gate and buffer added one at a time per pair until the
+were its latest sinks and took thousands of hold buffers. They hang on a binary tree of their own
+per macro behind their pair's gate: the registers are halved at the median of their longer side, and
+each half gets an SLVT ``BUFx6f`` at its centre, two to four levels deep, so that every leaf holds 4
+to 16 registers. A pair takes the fewest levels at which each leaf of both its macros spans at most
+20 um (width plus height). The placer spreads some macros' registers over 126 x 69 um: with one
+``BUFx12f`` per macro, their clock pins reached 253 ps of slew at typical in run signoff-3, against
+the 60 ps limit. ``BUFx2`` between gate and tree are added one at a time per pair until the
 pair's registers lead the tree's mean by 10 to 20 ps at FF. Their clock then lies well within the
 macro's 196 ps early clock-to-output after the macro clock, and close enough to their neighbours on
 the scan chains. The advance at SS comes out at about 180 ps, not the 140 ps of a ratio of two
