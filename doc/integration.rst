@@ -117,23 +117,24 @@ the sign-off run.
      - Port registers, farthest from the mean
    * - ``clk``
      - SS
-     - 415.9 ps
-     - 42.9 ps (519 registers)
+     - 408.5 ps
+     - 20.8 ps (519 registers)
    * - ``clk``
      - FF
-     - 242.4 ps
-     - 36.0 ps
+     - 237.8 ps
+     - 17.0 ps
    * - ``hclk``
      - SS
-     - 141.5 ps
-     - 3.3 ps (79 registers)
+     - 139.3 ps
+     - 3.6 ps (79 registers)
    * - ``hclk``
      - FF
-     - 95.8 ps
-     - 2.8 ps
+     - 93.9 ps
+     - 3.0 ps
 
-All of them are figures of the clean run signoff-3 (commit 27a2385); sign-off read the mean
-``clk`` arrival as 415.9 ps at SS, 304.9 ps at TT and 242.4 ps at FF. The SRAM clock pins are clocked ahead of the registers on a trunk
+All of them are figures of run signoff-4 (the base level rebuilt from the clock tree on at commit
+98c654a); sign-off read the mean ``clk`` arrival as 408.5 ps at SS, 299.2 ps at TT and 237.8 ps
+at FF. The SRAM clock pins are clocked ahead of the registers on a trunk
 of their own (specification, section SRAM clock advance) and do not count into the mean.
 
 
@@ -262,15 +263,15 @@ and 2.5 mW added for each of the 22 SRAMs.
      - Share used
      - Place
    * - ``VDD``
-     - 12.7 mV, 1.81%
-     - 60%
-     - ``u_scratch.g_macro[5].u_sram.macro``
+     - 15.0 mV, 2.14%
+     - 71%
+     - ``sram_clock_gate_3``
    * - ``VSS``
      - 10.5 mV, 1.50%
      - 50%
-     - ``u_scratch.g_macro[5].u_sram.macro``
+     - ``u_scratch.g_macro[3].u_sram.macro``
 
-Both rows are figures of the clean run signoff-3, with 97.0 mW in all at the typical corner, or about 139 mA on each
+Both rows are figures of run signoff-4, with 97.6 mW in all at the typical corner, or about 139 mA on each
 rail. The chip's drop from its supply down to the block's M9 pins adds to the block's own, so the
 chip budget for that path must leave room for the block's 3%.
 

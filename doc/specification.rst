@@ -976,3 +976,12 @@ that the ECO needs is a patch in ``eco/``, which make applies to a copy. The out
 placement and the pins stay unchanged. The ECO has its own sign-off configuration with the same
 limits, the updated Liberty and extraction rules, and a frozen start, and it must leave no banned
 instance.
+
+The raised wire capacitance also lengthens the clock wires. Before the repair, the ECO gives each
+SRAM wrapper register that lies more than 40 um from its clock leaf buffer a ``BUFx6f`` of its own
+beside it, so that the long wire ends on that buffer's input rather than on the register's clock
+pin. The farthest such register, 67.5 um from its leaf, read 58.9 ps of clock-pin slew at typical
+on the base level (run signoff-4). On the updated kit the flow's extraction read 64.3 ps, against
+the 60 ps limit. A larger leaf driver reached only 57.9 ps, because the wire's own RC dominates. On
+that placement four registers qualify. Every other cell stays locked while the new buffers are
+legalized, and the repair's route rounds route their nets.

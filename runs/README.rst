@@ -270,6 +270,32 @@ gives cells and macros together.
      - 0
      - 0
      - 87,027 cells, 56.08% (sign-off's count)
+   * - route-4
+     - clock tree with the wrapper registers' own trees (98c654a), global and detailed route in the
+       clean clone of signoff-3
+     - 0.0 ps (global route)
+     - 0
+     - +13.3 ps (flow mode, global route)
+     - 0
+     - 0 (router)
+     - 1,676 hold buffers at global route
+   * - eco-r4
+     - routed repair of route-4, both passes, flow's extraction
+     - +15.7 ps
+     - 0
+     - +8.3 ps (FF)
+     - 0
+     - 0 markers (router)
+     - 99 swaps, 79 added
+   * - signoff-4
+     - final, views and whole sign-off of the base level on route-4 (FAIL only on its stale record
+       row)
+     - +15.7 ps
+     - 0
+     - +8.8 ps (FF)
+     - 0
+     - 0
+     - 86,474 cells, 56.05% (sign-off's count)
 
 Records
 =======
@@ -307,3 +333,6 @@ Records
 - ``signoff_clean.rst``: signoff-3, the base level's whole sign-off in the clean run, its one miss
   (clock-pin slew on the SRAM read registers) with its cause, the own checks and the clock figures,
   and the picture ``signoff_clean.png``.
+- ``signoff_4.rst``: the cause of signoff-3's clock-pin slew miss, the wrapper registers' clock
+  trees, route-4, eco-r4, the base level's sign-off signoff-4 and its record and release runs, and
+  the ECO level built on it.
