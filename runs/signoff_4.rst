@@ -134,3 +134,18 @@ Clock figures (``scripts/clock_report.tcl`` on ``final.odb`` with its SPEF)::
    clk   ff  SRAM clock advance, least   92.6 ps, target 70 ps
    hclk  ss  registers    103  skew 6.6 ps;  hclk ff skew 5.5 ps
    hold at SRAM inputs, ss, worst slack 201.1 ps; ff, 73.7 ps
+
+Record and release runs of the base level
+------------------------------------------
+
+Two whole runs on the same build at commit 5c48948, the record row gone from ``signoff/pending``.
+Each ran on 4 cores, side by side, and took about 47 minutes::
+
+   signoff run signoff/eie_engine.toml -j 4 --record --out build/signoff/record
+   SIGNOFF PASS eie_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   signoff run signoff/eie_engine.toml -j 4 --release --out build/signoff/release
+   SIGNOFF PASS eie_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record run wrote the base level's rows of ``runs/signoff.csv`` (commit fd00e5f). The release
+run's ``record`` check passed 18 of 18 figures. Its figures equal the record run's.

@@ -9,44 +9,44 @@ in the cycles that the steps leave idle. The block is built on ASAP7 at 800 MHz 
 `fakeram_256x64` macros. The design is described in `doc/specification.rst`, and its ports and
 registers in `doc/interface.rst`.
 
-![Routed eie_engine, clean run signoff-3, final database](runs/signoff_clean.png)
+![Routed eie_engine, run signoff-4, final database](runs/signoff_4.png)
 
-The block is **not signed off**. The RTL is frozen and the outline is fixed at 276.21 x 184.14 um
-(3:2) around a 269.73 x 179.82 um core. The clean run signoff-3 (`make -j2 signoff` from a fresh
-clone at commit 27a2385, `runs/signoff_clean.rst`) built the base level from the sources and ran
-its whole sign-off: setup, hold, data slew, capacitance, DRC, LVS, IR drop, the RTL comparison and
-every own check pass, and one check fails: clock-pin slew at the typical corner, 546 of 10,775
-clock pins over the 60 ps limit (worst 252.8 ps on an SRAM read-data register), because each
-SRAM's 65 read registers hang on one buffer across about 80 um. Mending it means building the
-clock tree again, which did not fit this run; it is listed in `signoff/pending`, and the record
-runs of both levels on that build end SIGNOFF OPEN with only that check open (their figures are in
-`runs/signoff.csv`). The kit-update
-ECO level's state is given below the table. `signoff/pending` says what is open.
+The RTL is frozen and the outline is fixed at 276.21 x 184.14 um (3:2) around a 269.73 x 179.82 um
+core. The base level was rebuilt from the clock tree on at commit 98c654a (runs route-4, eco-r4,
+signoff-4; `runs/signoff_4.rst`). That rebuild gives each SRAM's wrapper registers a clock tree of
+their own, which mends the one miss of the clean run signoff-3 (clock-pin slew, 252.8 ps against
+60). It was made with `make -j2 signoff` in the clean clone of signoff-3. Synthesis, floorplan and
+placement came from that run unchanged, because their inputs' content had not changed.
+
+**The base level is signed off.** Its record run and its release run
+(`signoff run signoff/eie_engine.toml --release`) both end SIGNOFF PASS, at commit 5c48948.
+The record run wrote its figures to `runs/signoff.csv`. The kit-update ECO level's state is given
+below the table, and `signoff/pending` says what is open.
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are listed in `runs/README.rst`. signoff-3 is
-the sign-off of the base level inside the clean run at commit 27a2385.
+Each figure names the run that made it. The runs are listed in `runs/README.rst`. signoff-4 is
+the base level's whole sign-off on route-4 (commit eee2713).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup in `func` and `shift` at SS, TT and FF, extracted, 5% OCV | met | +15.0 ps worst (`func` at SS); +162.4 TT, +240.6 FF; `shift` +798.5 ps or more; TNS 0 everywhere | signoff-3 |
-| Hold at SS, TT and FF in both modes | met | +6.1 ps worst (FF), +9.3 TT, +10.9 SS | signoff-3 |
-| Data slew | at most 0.32 ns | 0 pins over, worst 0.299 ns | signoff-3 |
-| Clock-pin slew at typical | at most 60 ps | 252.8 ps, 546 of 10,775 pins over (open) | signoff-3 |
-| DRC, LVS | no class of error beyond a stock block's | both pass (the deck ran on 107 of 532 windows, and ASAP7 has no device-level LVS deck) | signoff-3 |
-| Static IR drop | at most 3% per rail | 1.81% on VDD, 1.50% on VSS (estimate, typical-only SRAM power) | signoff-3 |
-| Step period, sustained workload | at most 200 cycles | 200 | signoff-3 bench |
-| Step latency, acceptance to last beat | at most 116 cycles | 106 | signoff-3 bench |
-| Recompute, last fill beat to first hit, six squarings, a computed step every 200 cycles | at most 40,000 cycles | 35,034 | signoff-3 bench |
-| SLVT share of cells | at most 28% | 10.14% (8,826 of 87,027) | signoff-3, `scripts/slvt_share.tcl` |
-| Cells | 79,565 planned (specification), 100,000 ceiling | 79,002 synthesized, 87,027 placed | signoff-3 |
-| Utilization, 3:2 outline | 54% | 54.88% on 269.73 x 179.82 um, die 276.21 x 184.14 um | signoff-3, `scripts/check_floorplan.tcl` |
-| SRAM clock advance at FF | at least 70 ps | 90.7 ps (199.1 ps at SS) | signoff-3, `scripts/clock_report.tcl` |
-| M7 tracks reserved for top-level routes | one third, evenly spread | 33.27%, 16 in every 48, no signal on them | signoff-3, `scripts/m7_reservation.tcl` |
-| Scan chains | at most 600 flops, one clock each | 32 chains, 103 to 345 flops, all shift | signoff-3, `scripts/scan_shift_sim` |
-| Line and branch coverage | at least 90% | 99.68% and 99.58% | signoff-3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-3 |
+| Setup in `func` and `shift` at SS, TT and FF, extracted, 5% OCV | met | +15.7 ps worst (`func` at SS); +156.1 TT, +228.9 FF; `shift` +801.7 ps or more; TNS 0 everywhere | signoff-4 |
+| Hold at SS, TT and FF in both modes | met | +8.8 ps worst (FF), +11.8 TT, +9.8 SS | signoff-4 |
+| Data slew | at most 0.32 ns | 0 pins over, worst 0.306 ns | signoff-4 |
+| Clock-pin slew at typical | at most 60 ps | 58.9 ps, 0 of 10,775 pins over | signoff-4 |
+| DRC, LVS | no class of error beyond a stock block's | both pass (ASAP7 has no device-level LVS deck) | signoff-4 |
+| Static IR drop | at most 3% per rail | 2.14% on VDD, 1.50% on VSS (estimate, typical-only SRAM power) | signoff-4 |
+| Step period, sustained workload | at most 200 cycles | 200 | signoff-4 bench |
+| Step latency, acceptance to last beat | at most 116 cycles | 106 | signoff-4 bench |
+| Recompute, last fill beat to first hit, six squarings, a computed step every 200 cycles | at most 40,000 cycles | 35,034 | signoff-4 bench |
+| SLVT share of cells | at most 28% | 10.74% (9,284 of 86,474) | signoff-4, `scripts/slvt_share.tcl` |
+| Cells | 79,565 planned (specification), 100,000 ceiling | 79,002 synthesized, 86,474 placed | signoff-4 |
+| Utilization, 3:2 outline | 54% | 54.88% on 269.73 x 179.82 um at placement, die 276.21 x 184.14 um | signoff-4, `scripts/check_floorplan.tcl` |
+| SRAM clock advance at FF | at least 70 ps | 92.6 ps (189.1 ps at SS) | signoff-4, `scripts/clock_report.tcl` |
+| M7 tracks reserved for top-level routes | one third, evenly spread | 33.27%, 16 in every 48, no signal on them | signoff-4, `scripts/m7_reservation.tcl` |
+| Scan chains | at most 600 flops, one clock each | 32 chains, 103 to 345 flops, all shift | signoff-4, `scripts/scan_shift_sim` |
+| Line and branch coverage | at least 90% | 99.68% and 99.58% | signoff-4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-4 |
 
 The bench figures come from the bench as run by sign-off. Every figure that uses the SRAM timing
 rests on the macro's typical-only view and is an estimate. The verification is described in
