@@ -149,3 +149,49 @@ Each ran on 4 cores, side by side, and took about 47 minutes::
 
 The record run wrote the base level's rows of ``runs/signoff.csv`` (commit fd00e5f). The release
 run's ``record`` check passed 18 of 18 figures. Its figures equal the record run's.
+
+The kit-update ECO level on route-4 (signoff-eco-2)
+----------------------------------------------------
+
+A first build of the ECO level on signoff-4's final database was stopped during its second pass.
+Its start database, read with the flow's extraction on the updated kit, gave 64.3 ps of clock-pin
+slew at typical on ``u_cache.g_macro[12].u_sram.read_data[36]``, the register that read 58.9 ps on
+the base level. The ECO keeps the clock tree, so that level would have failed ``clocks``. In the
+same session, swapping that register's leaf driver for ``BUFx8``, ``BUFx12f``, ``BUFx16f`` and
+``BUFx24`` read 62.6, 58.9, 57.9 and 57.3 ps. The wire's own RC dominates, and a larger driver
+leaves no margin.
+
+The ECO's start stage (``flow/kit_start.tcl``, commit 8b0acad) now gives each wrapper register
+more than 40 um from its leaf buffer a ``BUFx6f`` beside it, with every other cell locked.
+That is four registers, 67.5, 56.8, 50.1 and 43.4 um from their leaves. The eight nets that
+change lose their wires, and the routed repair's global route and route sessions route them with
+its own nets. The base level's stages are unchanged, so the base is not rebuilt.
+
+The second build's first attempt at its first pass was ended by the kernel's out-of-memory killer,
+which stopped its route session (15 GB). The base level's record and release runs were using about
+15 GB alongside it. The ECO was started again alone. Its stages, on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result (flow's extraction on the updated kit)
+   * - start
+     - 4 far-register buffers, 0 placement failures
+   * - before the repair
+     - setup -4.0 ps at SS (TNS -27.8 ps), hold +9.4 ps at FF and +7.9 ps at SS, 1 slew pin
+       (-3.2 ps)
+   * - pass 1
+     - 114 Vt swaps, 15 cells added, 540 nets routed (the start's eight among them), 0 markers in
+       the first round; setup +4.4 ps, hold +6.7 ps at FF, 3 slew pins
+   * - pass 2
+     - 38 Vt swaps, 1 resized (``_111326_``, moved by legalization), 7 added, 160 nets, 0 markers
+       in the first round; setup +10.0 ps, hold +3.9 ps at FF and +5.5 ps at SS, 0 slew pins
+   * - final
+     - the same figures as pass 2
+
+The raised capacitance cost 19.7 ps of setup at SS, from +15.7 to -4.0 ps before the repair. The
+ECO made 152 Vt swaps, resized one cell, added 26 cells (4 at the start, 15 and 7 in the passes) and
+routed 700 nets again. On the ECO's final database with its flow SPEF, no register clock net read
+more than 45.4 ps at typical. The macros' own clock nets ``sram_clock_N`` were left out of that
+reading, because the check does not judge them.
