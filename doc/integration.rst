@@ -405,18 +405,19 @@ Floorplan.
 Differences of the ECO level
 ============================
 
-The ECO level was built from the base final database in the clean run at commit 27a2385 and
-signed off there (run records, signoff-eco-1). It is not signed off: it keeps the base's clock
-tree and with it the base's clock-pin slew miss (268.5 ps at typical against 60 ps). Its own
-figures, which integration should use for this level:
+The ECO level was built from the base level's final database of run signoff-4 and signed off
+(run signoff-eco-2, commit c12c3c6: SIGNOFF PASS, also with ``--release``). Its own figures, which
+integration should use for this level, are:
 
-- setup slack +9.4 ps at SS, +155.2 ps at TT, +232.5 ps at FF in ``func``; hold +3.3 ps at SS,
-  +5.2 ps at TT, +5.1 ps at FF, in both modes; TNS 0;
-- mean ``clk`` arrival 422.2 ps at SS, 309.2 ps at TT, 245.7 ps at FF, and ``hclk`` 145.9, 115.2
-  and 98.6 ps (6 ps, 4 ps and 3 ps later than the base's);
-- static IR drop 1.81% on VDD and 1.50% on VSS, 97.3 mW at the typical corner;
-- 43 cells added, 222 Vt swaps, one cell resized (``fanout1895``, moved by legalization), 1,055
-  nets routed again; no banned cell before or after.
+- setup slack +10.8 ps at SS, +150.7 ps at TT, +224.8 ps at FF in ``func``; hold +6.2 ps at SS,
+  +4.3 ps at TT, +5.0 ps at FF, in both modes; TNS 0;
+- mean ``clk`` arrival 414.8 ps at SS, 303.5 ps at TT, 241.1 ps at FF, and ``hclk`` 143.0, 112.6
+  and 96.3 ps (3 to 6 ps later than the base's);
+- clock-pin slew at typical at most 32.2 ps;
+- static IR drop 2.18% on VDD and 1.50% on VSS, 97.9 mW at the typical corner;
+- 4 clock buffers added beside far SRAM wrapper registers at the start, then 22 cells added, 152 Vt
+  swaps and one cell resized (``_111326_``, moved by legalization); 700 nets routed again; no
+  banned cell before or after.
 
 What follows is what the scripts do, read from them.
 
@@ -426,7 +427,8 @@ What follows is what the scripts do, read from them.
   M7, both in the per-layer values for estimation and in the extraction rules. Resistance and the
   cells' own figures are unchanged.
 - The ECO starts from the base level's final database (``make kit-eco``, stage folder
-  ``build/eco``). It repairs slew, capacitance, setup and hold on the updated capacitance by Vt
+  ``build/eco``). Its start gives each SRAM wrapper register more than 40 um from its clock leaf
+  buffer a buffer of its own, with every other cell locked. It then repairs slew, capacitance, setup and hold on the updated capacitance by Vt
   swap, sizing, buffering and hold buffers, legalizes with every unchanged cell locked, and
   reroutes only the nets that changed, the nets of cells beside them, and any net on whose pin the
   router reports no access point. Where that route leaves markers, the nets that the markers name

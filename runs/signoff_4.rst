@@ -195,3 +195,64 @@ ECO made 152 Vt swaps, resized one cell, added 26 cells (4 at the start, 15 and 
 routed 700 nets again. On the ECO's final database with its flow SPEF, no register clock net read
 more than 45.4 ps at typical. The macros' own clock nets ``sram_clock_N`` were left out of that
 reading, because the check does not judge them.
+
+Sign-off of the ECO level
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The make's own plain sign-off run of the ECO level was stopped at its start. The record run and
+the release run took its place, side by side on 7 cores each, at commit c12c3c6. By then the moved
+cell was named under ``[frozen]`` and the ECO level's record row was gone from
+``signoff/pending``::
+
+   signoff run signoff/eie_engine_eco.toml -j 7 --record --out build/signoff/record_eco
+   SIGNOFF PASS eie_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   signoff run signoff/eie_engine_eco.toml -j 7 --release --out build/signoff/release_eco
+   SIGNOFF PASS eie_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Timing, sign-off (ns)::
+
+   setup_slack_func_SS_ns 0.010758   setup_slack_shift_SS_ns 0.794223
+   setup_slack_func_TT_ns 0.150692   setup_slack_shift_TT_ns 0.942385
+   setup_slack_func_FF_ns 0.224753   setup_slack_shift_FF_ns 1.02391
+   hold_slack_func_SS_ns  0.006169   hold_slack_shift_SS_ns  0.006169
+   hold_slack_func_TT_ns  0.004309   hold_slack_shift_TT_ns  0.004309
+   hold_slack_func_FF_ns  0.004993   hold_slack_shift_FF_ns  0.004993
+
+TNS is 0 in every mode and corner. Other items::
+
+   clocks     slew/func/TT 32.153 ps (at most 60), u_cache.macro_write[15]$_DFF_P_/CLK; 0 of 10775 pins over
+   frozen     pins, pin_order, outline, logic, placement: 0 changes; 0 except names that match no change
+   electrical data slew worst 0.3019 ns at SS, capacitance worst 17.42 fF at FF
+   ir         drop/VDD 2.1771 % (15.2 mV) at sram_clock_gate_3, drop/VSS 1.5034 % (10.5 mV)
+   drc        0 violations (47,630 markers in rules that stock blocks break too)
+
+Figures: 86,500 placed cells, utilisation 56.06% (sign-off's count on the final database), clock
+latency 0.415 ns and skew 142.4 ps at SS, power 97.9 mW.
+
+Own checks (``make eco-checks``), all PASS::
+
+   banned_cells: none of 78 banned cells among 621244 instances of build/eco/final.odb
+   banned_cells: none of 78 banned cells among 621301 instances of build/flow/final.odb
+   utilization: 54.88% of the core in place.odb (target 54 +- 1); 56.06% on the ECO's final database
+   slvt_share: 10.91% SLVT (9440 of 86500 cells), limit 28.0%
+   m7_reservation: 33.27% of M7 reserved, 16 to 16 in every 48 tracks (grid and routing)
+   scan_shift_sim: 32 chains shift through, lengths 103 to 345 flops
+
+No banned instance occurs on the base level either, because the base flow already keeps every
+``*xp*`` cell and ``ICGx1`` out, so the ECO maps none.
+
+Open
+----
+
+- The macros' clock pins on ``sram_clock_N`` read 76 to 178 ps at typical on signoff-4. The check
+  does not judge them, and the macro's typical-only model gives no limit below the electrical
+  check's 320 ps. Each pair's ``ICGx4`` drives two 25 fF macro pins and the pair's tree buffers.
+- The base level passes the clock-pin slew limit by 1.1 ps. Its farthest wrapper register is 67.5
+  um from its leaf buffer. The ECO level's start buffers such registers, but the base does not,
+  because that would need its clock tree built again.
+- ``duplicates`` finds the bounding-box code repeated in ``flow/cts.tcl`` (``split_terms`` and
+  ``span``). Merging them changes the clock tree stage's input, so make would rebuild the signed-off
+  layout from the tree on. It was left for the next rebuild.
+- The VDD drop's worst point moved to ``sram_clock_gate_3`` (2.14%, from 1.81% at a macro on
+  signoff-3). Why was not read.

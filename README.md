@@ -54,26 +54,36 @@ rests on the macro's typical-only view and is an estimate. The verification is d
 
 ### Kit-update ECO level
 
-The kit-update ECO level (`make kit-eco`, `signoff/eie_engine_eco.toml`) was built from the base's
-final database in the same clean run (signoff-eco-1, `runs/signoff_clean.rst`). The raised wire
-capacitance cost 28 ps of setup at SS (-13.1 ps before the repair, flow's extraction); two
-routed-repair passes made 222 Vt swaps, resized one cell and added 43, routing 1,238 nets again,
-with no banned cell before or after. It is **not signed off** either:
+The kit-update ECO level (`make kit-eco`, `signoff/eie_engine_eco.toml`) was built from signoff-4's
+final database (signoff-eco-2, `runs/signoff_4.rst`). **It is signed off too.** Its record run and
+its release run (`signoff run signoff/eie_engine_eco.toml --release`) both end SIGNOFF PASS, at
+commit c12c3c6. The raised wire capacitance cost 19.7 ps of setup at SS (-4.0 ps before the repair,
+flow's extraction). The ECO's start gave the four wrapper registers that lie more than 40 um from
+their clock leaf a buffer each, because the raised capacitance had taken the farthest one's clock
+pin to 64.3 ps. Two routed-repair passes then made 152 Vt swaps, resized one cell and added 22,
+and 700 nets were routed again. No banned cell occurs before or after (78 banned cells).
 
 | Target | Limit | Measured on the ECO level | Run |
 |---|---|---|---|
-| Setup, all modes and corners | met | +9.4 ps worst (`func` at SS), TNS 0 | signoff-eco-1 |
-| Hold, all modes and corners | met | +3.3 ps worst (SS) | signoff-eco-1 |
-| Data slew, capacitance | 0.32 ns, Liberty's | 0 over, worst 0.302 ns | signoff-eco-1 |
-| Clock-pin slew at typical | at most 60 ps | 268.5 ps, 578 pins over (open, inherited) | signoff-eco-1 |
-| DRC, LVS | as the base | both pass | signoff-eco-1 |
-| Static IR drop | at most 3% per rail | 1.81% VDD, 1.50% VSS | signoff-eco-1 |
-| SLVT share | at most 28% | 10.39% | signoff-eco-1, `scripts/slvt_share.tcl` |
-| Frozen pins, order, outline, logic, placement | unchanged | 0 changes, one resized cell excepted | signoff-eco-1 |
-| Utilization (floorplan check on the final database) | 54 +- 1% | 56.08% (fails; the base's final database reads the same, the target is judged at placement) | signoff-eco-1 |
+| Setup, all modes and corners | met | +10.8 ps worst (`func` at SS); +150.7 TT, +224.8 FF; `shift` +794.2 ps or more; TNS 0 | signoff-eco-2 |
+| Hold, all modes and corners | met | +4.3 ps worst (TT), +5.0 FF, +6.2 SS | signoff-eco-2 |
+| Data slew, capacitance | 0.32 ns, Liberty's | 0 over, worst 0.302 ns, 17.4 fF | signoff-eco-2 |
+| Clock-pin slew at typical | at most 60 ps | 32.2 ps, 0 of 10,775 pins over | signoff-eco-2 |
+| DRC, LVS | as the base | both pass | signoff-eco-2 |
+| Static IR drop | at most 3% per rail | 2.18% VDD, 1.50% VSS | signoff-eco-2 |
+| SLVT share | at most 28% | 10.91% (9,440 of 86,500) | signoff-eco-2, `scripts/slvt_share.tcl` |
+| Frozen pins, order, outline, logic, placement | unchanged | 0 changes, one resized cell excepted | signoff-eco-2 |
+| Utilization | 54 +- 1% at placement | 54.88% on the placed database it starts from (56.06% on its final database) | signoff-eco-2, `scripts/check_floorplan.tcl` |
+| Banned instances | none | 0 on the base's final database and 0 on the ECO's | signoff-eco-2, `scripts/banned_cells.tcl` |
 
-Release 1.0 was not made: `signoff run --release` needs both levels with nothing open, and the
-clock-pin slew miss has had no attempt at a fix yet.
+### Release 1.0
+
+Both levels gave SIGNOFF PASS with `--release`: the base at commit 5c48948 and the ECO level at
+commit c12c3c6. No input of the base level changed between those commits. The changes were to the
+ECO's start stage, the ECO level's configuration, the open-items list, the base level's recorded
+figures in `runs/signoff.csv` and documents. The annotated tag `v1.0`
+marks the commit that records both levels' figures and these results. Its changes since c12c3c6
+touch only documents and `runs/signoff.csv`.
 
 ## Running
 
@@ -92,7 +102,11 @@ listed in `flow/README.rst`.
 `signoff run signoff/eie_engine.toml` and every own check on the final database, and gathers the
 hand-off reports into `build/reports/base` (`make reports`). The clean run
 signoff-3 took 2 h 33 min for both levels on 8 threads a stage (the base level's sign-off ended
-after about 1 h 45 min), with `-j2`. It stays out of CI. `make -j2 signoff` builds the kit-update ECO while the base level is signed off.
+after about 1 h 45 min), with `-j2`. The rebuild from the clock tree on (route-4 to signoff-4) took
+2 h 6 min to the base's final database and 22 min more for its sign-off. It stays out of CI.
+A route session of the routed repair takes about 15 GB beside its 16 GB parent, so on this 48 GB
+machine nothing else large may run beside it. The kernel stopped one that ran beside two sign-off
+runs (`runs/signoff_4.rst`). `make -j2 signoff` builds the kit-update ECO while the base level is signed off.
 
 ## Tools
 
