@@ -20,8 +20,9 @@ placement came from that run unchanged, because their inputs' content had not ch
 
 **The base level is signed off.** Its record run and its release run
 (`signoff run signoff/eie_engine.toml --release`) both end SIGNOFF PASS, at commit 5c48948.
-The record run wrote its figures to `runs/signoff.csv`. The kit-update ECO level's state is given
-below the table, and `signoff/pending` says what is open.
+The record run wrote its figures to `runs/signoff.csv`. The kit-update ECO level is given below the table.
+`signoff/pending` is empty. The weaknesses that are known and left open are listed at the end of
+`runs/signoff_4.rst`.
 
 ## Targets and results
 
