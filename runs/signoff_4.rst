@@ -239,6 +239,18 @@ Own checks (``make eco-checks``), all PASS::
    m7_reservation: 33.27% of M7 reserved, 16 to 16 in every 48 tracks (grid and routing)
    scan_shift_sim: 32 chains shift through, lengths 103 to 345 flops
 
+Clock figures (``scripts/clock_report.tcl`` on the ECO's ``final.odb`` with its SPEF)::
+
+   clk   ss  registers  10672  insertion mean  414.8,  340.3 to  482.6  skew 142.4 ps
+   clk   ss  SRAM clock advance, least  190.2 ps, target 140 ps
+   clk   ff  registers  10672  insertion mean  241.1,  199.7 to  289.7  skew  90.0 ps
+   clk   ff  SRAM clock advance, least   93.4 ps, target 70 ps
+   hclk  ss  registers    103  skew 6.8 ps;  hclk ff skew 5.7 ps
+   hold at SRAM inputs, ss, worst slack 203.0 ps; ff, 73.9 ps
+
+The register skew grew from 122.8 to 142.4 ps at SS, because the four buffered registers now
+arrive later. Sign-off's port-register items passed (20.9 ps from the mean at SS).
+
 No banned instance occurs on the base level either, because the base flow already keeps every
 ``*xp*`` cell and ``ICGx1`` out, so the ECO maps none.
 

@@ -75,6 +75,7 @@ and 700 nets were routed again. No banned cell occurs before or after (78 banned
 | SLVT share | at most 28% | 10.91% (9,440 of 86,500) | signoff-eco-2, `scripts/slvt_share.tcl` |
 | Frozen pins, order, outline, logic, placement | unchanged | 0 changes, one resized cell excepted | signoff-eco-2 |
 | Utilization | 54 +- 1% at placement | 54.88% on the placed database it starts from (56.06% on its final database) | signoff-eco-2, `scripts/check_floorplan.tcl` |
+| SRAM clock advance at FF | at least 70 ps | 93.4 ps (190.2 ps at SS) | signoff-eco-2, `scripts/clock_report.tcl` |
 | Banned instances | none | 0 on the base's final database and 0 on the ECO's | signoff-eco-2, `scripts/banned_cells.tcl` |
 
 ### Release 1.0
