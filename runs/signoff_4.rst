@@ -248,8 +248,10 @@ Clock figures (``scripts/clock_report.tcl`` on the ECO's ``final.odb`` with its 
    hclk  ss  registers    103  skew 6.8 ps;  hclk ff skew 5.7 ps
    hold at SRAM inputs, ss, worst slack 203.0 ps; ff, 73.9 ps
 
-The register skew grew from 122.8 to 142.4 ps at SS, because the four buffered registers now
-arrive later. Sign-off's port-register items passed (20.9 ps from the mean at SS).
+The register skew grew from 122.8 to 142.4 ps at SS, because the latest register now arrives at
+482.6 ps, against 455.1 ps on the base. Which register that is was not read. The four registers
+buffered at the start now have one more buffer on their clock path, which makes them the likely
+cause. Sign-off's port-register items passed (20.9 ps from the mean at SS).
 
 No banned instance occurs on the base level either, because the base flow already keeps every
 ``*xp*`` cell and ``ICGx1`` out, so the ECO maps none.
