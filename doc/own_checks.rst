@@ -58,10 +58,14 @@ Checks
      - Outline and aspect, utilization (cells, taps and macros over the core), halos and channels
        free of rows and cells, mirrored macro pairs, pin sides, the M7 reservation in the track
        grid, every flop a scan flop, chain lengths and clocks, and the flow's settings against the
-       same targets. Reads ``build/flow/place.odb``.
+       same targets. Reads ``build/flow/place.odb``, or ``CHECK_DB``. The ECO level's run reads its
+       final database and judges utilization on ``UTILIZATION_DB``, the placed database that it
+       starts from, since the ECO does not place again. It also prints the final database's
+       figure.
      - 54% +- 1, 600 flops a chain
      - a database copy with a macro turned R180, ``step_valid`` moved to the south edge and one SI
-       pin cut (``runs/check_floorplan.rst``)
+       pin cut (``runs/check_floorplan.rst``); ``UTILIZATION_DB`` naming a missing file; the
+       ECO's final database without ``UTILIZATION_DB`` (56.08%, fails)
    * - ``check-banned``
      - Instances whose master is one of the banned cells of the kit update, found by master name
        in the database. The list is ``build/kit/banned_cells.txt`` from ``make kit``. A missing or
