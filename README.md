@@ -83,9 +83,8 @@ and 700 nets were routed again. No banned cell occurs before or after (78 banned
 Both levels gave SIGNOFF PASS with `--release`: the base at commit 5c48948 and the ECO level at
 commit c12c3c6. No input of the base level changed between those commits. The changes were to the
 ECO's start stage, the ECO level's configuration, the open-items list, the base level's recorded
-figures in `runs/signoff.csv` and documents. The annotated tag `v1.0`
-marks the commit that records both levels' figures and these results. Its changes since c12c3c6
-touch only documents and `runs/signoff.csv`.
+figures in `runs/signoff.csv` and documents. Release 1.0 is commit 9945f00, with the annotated tag `v1.0`. It records both levels' figures and
+these results, and its changes since c12c3c6 touch only documents and `runs/signoff.csv`.
 
 ## Running
 
