@@ -48,8 +48,8 @@ route-4 and eco-r4
 ``make -j2 signoff`` ran in the clean clone of signoff-3, on 8 threads a stage, pulled to commit
 98c654a. Synthesis, floorplan and placement were not built again, because their inputs' content
 had not changed. The stages from the clock tree on were built again. Commits c05e70e (the floorplan
-check's utilization database) and eee2713 (the open-items list) were pulled while the clock tree
-was built. Neither is an input of a stage.
+check's utilization database) and eee2713 (the open-items list) were pulled while the stages
+ran. Neither is an input of a stage.
 
 .. list-table::
    :header-rows: 1
