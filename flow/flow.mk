@@ -15,6 +15,10 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(EXTRA_VERILOG_FILES) flow/config.mk flow/synth_arrays.tcl
+SYNTH_TOOL_FILES = $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts/variables.mk $(FLOW_HOME)/scripts/variables.yaml \
+  $(sort $(wildcard $(FLOW_HOME)/scripts/synth*)) $(FLOW_HOME)/scripts/abc_speed.script \
+  $(FLOW_HOME)/platforms/asap7/config.mk
+YOSYS_EXE ?= $(abspath $(FLOW_HOME)/../tools/install/yosys/bin/yosys)
 STAGE_INPUTS = flow/settings.tcl constraints/eie_engine.sdc
 
 .PHONY: synth floorplan pdn scan place check-floorplan place-image FORCE
@@ -41,11 +45,19 @@ endef
 
 # SYNTHESIS
 $(FLOW_DIR)/synth.hash: FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(FLOW_DONT_USE))
+	$(call stamp,$(SYNTH_INPUTS) $(SYNTH_TOOL_FILES),$(FLOW_DONT_USE) $(shell $(YOSYS_EXE) -V))
+
+# The canonical design is sorted by name before the main synthesis reads it.
+# splitnets in synth_arrays.tcl creates the split flop nets in an order that
+# changes from run to run, and that order once swapped the operands of an
+# adder and moved the netlist by 248 cells (runs/synth_repeat.rst).
+SYNTH_CANONICAL = $(CURDIR)/$(FLOW_DIR)/orfs/results/asap7/eie_engine/base/1_1_yosys_canonicalize.rtlil
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.hash
 	$(ORFS) clean_synth > /dev/null
-	$(ORFS) EXTRA_VERILOG_FILES="$(abspath $(EXTRA_VERILOG_FILES))" synth > $(FLOW_DIR)/logs/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/synth.log; exit 1; }
+	$(ORFS) EXTRA_VERILOG_FILES="$(abspath $(EXTRA_VERILOG_FILES))" $(SYNTH_CANONICAL) > $(FLOW_DIR)/logs/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/synth.log; exit 1; }
+	$(YOSYS_EXE) -q -p "read_rtlil $(SYNTH_CANONICAL); sort; write_rtlil $(SYNTH_CANONICAL)" >> $(FLOW_DIR)/logs/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/synth.log; exit 1; }
+	$(ORFS) EXTRA_VERILOG_FILES="$(abspath $(EXTRA_VERILOG_FILES))" synth >> $(FLOW_DIR)/logs/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/synth.log; exit 1; }
 	cp $(FLOW_DIR)/orfs/results/asap7/eie_engine/base/1_2_yosys.v $@.tmp
 	mv $@.tmp $@
 
