@@ -829,6 +829,15 @@ from the workload run's activity. Until that exists we assume about 45 mW for th
 estimate), so each rail carries about 140 mA and the grid from the M9 pins to the farthest cell may
 have about 0.15 ohm. The 3% is this level's share, and the chip's drop to the M9 pins adds to it.
 
+The core grid's M5 straps end 1.5 um from the top and bottom edges of each macro, inside the 2 um
+placement halo, so that they reach the rail of the row against the halo. With the grid stopped at
+the 2 um halo, the straps ended at y 137.944 um under the north row and began at 46.232 um over the
+south row, 26 nm short of the VDD rails at 137.97 and 46.17 um. Those two rails were fed only
+where a strap runs up a channel between macros, 70 um apart at the worst, and the SRAM clock
+stations and the tree's delay buffers that the placer puts against the halo raised the worst VDD
+drop of release 1.1 to 2.58% (run record Power grid at the macro rows). The macro's side halos
+keep 2 um, so the pin channels are unchanged.
+
 
 Clocks
 ======

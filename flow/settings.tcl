@@ -57,6 +57,10 @@ set m7_strap_width 0.288
 set m7_strap_pitch [expr {4 * $m7_band_tracks * 0.064}]
 set mesh_strap_width 1.6
 set mesh_strap_pitch 24.576
+# The core grid's straps end this far from a macro's top and bottom edges,
+# inside the 2 um placement halo, so that they reach the rail of the row
+# against the halo. At 2 um they stopped 26 nm short of it.
+set grid_halo_rows 1.5
 
 # SCAN
 set core_chains 31
