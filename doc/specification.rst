@@ -924,6 +924,17 @@ more than 30 um from its leaf buffer gets a buffer of its own fed like the leaf,
 register-tree sink more than 40 um from its leaf. The clock report checks both per macro
 (document Own checks).
 
+The tree builder hangs the unit, lane and directory clock gates on upper nets of the register
+tree, to balance the levels below them, so a gate can sit at the far end of a long net. In release
+1.1 the directory gate stood 77 um from its driver on 124 um of wire and read 57.3 ps at typical,
+and 59.994 ps on the ECO level with the updated kit. Each such gate more than 15 um from its driver
+therefore gets an SLVT ``BUFx6f`` beside it on the same net, as a leaf would, which puts one buffer
+delay into its branch ahead of timing repair. Register and clock gate clock pins are held to 50 ps
+at typical on both levels by the clock report, 10 ps under the 60 ps limit. The kit update's
+raised wire capacitance added up to 2.7 ps to a pin of release 1.1, and a pin at the end of a long
+upper net has no repair step after the tree, so the margin covers the update with room to spare.
+The SRAM-side gates sit at their stations, 1 to 8 um from the station buffer, and read 17 to 19 ps.
+
 
 Resets
 ======

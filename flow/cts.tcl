@@ -106,6 +106,42 @@ foreach net $leaf_nets {
 }
 puts "cts: $far_count far sinks of the register tree buffered"
 
+# CLOCK GATE BUFFERS
+# The tree builder hangs the unit, lane and directory gates on upper nets of
+# the tree, to balance the levels below them, so a gate can sit at the far
+# end of a long net. On route-7 the directory gate stood 77 um from its
+# driver on 124 um of wire and read 57.3 ps of slew at typical. Each gate
+# more than 15 um from its driver gets a buffer beside it on the same net,
+# as a leaf would. The SRAM gates are off the tree at this point.
+set gate_buffer_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set term [$inst findITerm CLK]
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  lassign [$inst getLocation] x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= [ord::microns_to_dbu $clock_gate_reach]} {
+    continue
+  }
+  set name "clock_gate_buffer_$gate_buffer_count"
+  set buffer [odb::dbInst_create $block $far_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set gate_net [odb::dbNet_create $block $name]
+  $gate_net setSigType CLOCK
+  $term disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $gate_net
+  $term connect $gate_net
+  incr gate_buffer_count
+}
+puts "cts: $gate_buffer_count register tree clock gates buffered"
+
 # SRAM ADVANCE
 # Both gates of each macro sit at its clock pin, on a short trunk of their
 # own straight from the clk port. Taps on the register tree arrived too late

@@ -81,6 +81,11 @@ set max_fanout 16
 set slew_margin 20
 set cap_margin 20
 
+# CLOCK TREE
+# A register tree clock gate farther than this from its driver gets a
+# buffer of its own (flow/cts.tcl).
+set clock_gate_reach 15
+
 # MACRO CLOCK GUIDES
 # An SRAM clock net whose gate stands more than this far from the macro pin
 # is guided over the macro, this far inside its edge, with its upright leg

@@ -22,7 +22,7 @@ proc bar {name default} {
   }
   return $::env($variable)
 }
-set register_slew_tt_ps [bar REGISTER_TT 60.0]
+set register_slew_tt_ps [bar REGISTER_TT 50.0]   ;# 10 ps under the limit, for the kit update
 set macro_slew_tt_ps [bar MACRO_TT 60.0]
 set macro_slew_ss_ps [bar MACRO_SS 200.0]   ;# the macro view stops at 227 ps
 set advance_ff_ps [bar ADVANCE_FF 70.0]
@@ -201,17 +201,12 @@ set wire_file $stage_dir/reports/clock_report_wires.txt
 file mkdir $stage_dir/reports
 set net_rows {}
 set wire_lengths {}
-dict for {name pin} $srams {
-  set net [get_nets -of_objects $pin]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    fail "[get_full_name $pin] has [llength $driver] drivers"
+proc wire_length {net} {
+  global wire_lengths wire_file routed
+  if {!$routed} {
+    return -
   }
-  set cell [get_cells -of_objects $driver]
-  set length -
-  if {[dict exists $wire_lengths [get_full_name $net]]} {
-    set length [dict get $wire_lengths [get_full_name $net]]
-  } elseif {$routed} {
+  if {![dict exists $wire_lengths [get_full_name $net]]} {
     report_wire_length -net $net -detailed_route -file $wire_file
     set channel [open $wire_file]
     set lines [split [string trim [read $channel]] \n]
@@ -219,11 +214,43 @@ dict for {name pin} $srams {
     if {[llength $lines] != 2 || [llength [lindex $lines 1]] != 4 || ![string is double -strict [lindex $lines 1 2]]} {
       fail "unparsed wire length of [get_full_name $net] in $wire_file"
     }
-    set length [format %.1f [lindex $lines 1 2]]
-    dict set wire_lengths [get_full_name $net] $length
+    dict set wire_lengths [get_full_name $net] [format %.1f [lindex $lines 1 2]]
   }
+  return [dict get $wire_lengths [get_full_name $net]]
+}
+
+dict for {name pin} $srams {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    fail "[get_full_name $pin] has [llength $driver] drivers"
+  }
+  set cell [get_cells -of_objects $driver]
   lappend net_rows [format "%-38s %-20s %-38s %-20s %8s" [get_full_name $pin] [get_full_name $net] \
-    [get_full_name $cell] [get_property $cell ref_name] $length]
+    [get_full_name $cell] [get_property $cell ref_name] [wire_length $net]]
+}
+
+# CLOCK GATES
+# The register tree's gates (units, lanes and directory) and the SRAM-side
+# gates on the macros' own trunk are listed apart, each with its clock net.
+set gate_rows {}
+foreach pin $gate_pins {
+  set gate [$pin instance]
+  set group [expr {[string match {*u_sram.*} [get_full_name $gate]] ? "sram" : "tree"}]
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    fail "[get_full_name $pin] has [llength $driver] drivers"
+  }
+  lappend gate_rows [list $group [get_full_name $gate] $pin $net [get_cells -of_objects $driver] [wire_length $net]]
+}
+set gate_rows [lsort -decreasing -index 0 [lsort -dictionary -index 1 $gate_rows]]
+set gate_counts [dict create tree 0 sram 0]
+foreach row $gate_rows {
+  dict incr gate_counts [lindex $row 0]
+}
+if {[dict get $gate_counts tree] == 0 || [dict get $gate_counts sram] != 2 * [dict size $srams]} {
+  fail "[dict get $gate_counts tree] register tree gates and [dict get $gate_counts sram] SRAM-side gates for [dict size $srams] macros"
 }
 
 # PORT REGISTERS
@@ -261,6 +288,7 @@ out [join $net_rows \n]
 set worst_port {}
 set worst_advance {}
 set worst_margin {}
+set greatest_advance {}
 set worst_register_slew {}
 set worst_macro_slew {}
 foreach corner {ss ff tt} {
@@ -390,6 +418,9 @@ foreach corner {ss ff tt} {
     if {![dict exists $worst_margin $corner] || $margin < [lindex [dict get $worst_margin $corner] 1]} {
       dict set worst_margin $corner [list $macro $margin [get_full_name $cell]]
     }
+    if {![dict exists $greatest_advance $corner] || $advance > [lindex [dict get $greatest_advance $corner] 1]} {
+      dict set greatest_advance $corner [list $macro $advance $clock_to_output]
+    }
     regexp {read_data\[\d+\]} [get_full_name $cell] short
     out [format "%-38s %6.1f %7.1f  %-15s %6.1f %6.1f %5.1f %6.1f %6.1f" \
       $macro $slew $advance $short $lag $clock_to_output $hold $margin $slack]
@@ -405,6 +436,20 @@ foreach corner {ss ff tt} {
       out [format "hold at SRAM inputs, worst slack %.1f ps" [ps [$path slack]]]
     }
   }
+}
+
+# CLOCK GATE TABLE
+out ""
+out [format "%-5s %-42s %-22s %-44s %-30s %8s %7s" group "clock gate" master "clock net" driver "wire um" "TT ps"]
+set worst_gate_slew {}
+foreach row $gate_rows {
+  lassign $row group name pin net driver length
+  set slew [pin_slew $pin tt]
+  if {![dict exists $worst_gate_slew $group] || $slew > [lindex [dict get $worst_gate_slew $group] 1]} {
+    dict set worst_gate_slew $group [list [get_full_name $pin] $slew]
+  }
+  out [format "%-5s %-42s %-22s %-44s %-30s %8s %7.1f" $group $name \
+    [get_property [$pin instance] ref_name] [get_full_name $net] [get_full_name $driver] $length $slew]
 }
 
 # BARS
@@ -434,6 +479,14 @@ dict for {clock worst} $worst_port {
     [format "farthest %.1f ps from the mean at %s, %.1f%% of the period, bar %.0f%%" \
     $offset [string toupper $corner] $share $port_spread_pct]
 }
+# The least advance at SS must stay under the macro's clock to output. The
+# greatest is reported beside it, since only the wrapper registers, whose
+# own margin is judged below, take the macro's read data.
+lassign [dict get $worst_advance ss] name advance
+lassign [dict get $greatest_advance ss] greatest_name greatest clock_to_output
+judge [expr {$advance < $clock_to_output}] "SRAM clock advance at SS" \
+  [format "least %.1f ps (%s), greatest %.1f ps (%s), clock to output %.1f ps" \
+  $advance $name $greatest $greatest_name $clock_to_output]
 foreach corner {ss ff} {
   lassign [dict get $worst_margin $corner] name margin register
   judge [expr {$margin > $read_margin_ps}] "read data hold margin at [string toupper $corner]" \
