@@ -79,6 +79,7 @@ SIGNOFF_RUN ?= $(SIGNOFF_OUT)/full
 
 reports:
 	tclsh scripts/hand_off_reports.tcl $(SIGNOFF_RUN) build/reports/$(LEVEL)
+	python3 scripts/timing_excerpts.py $(SIGNOFF_RUN) $(LEVEL) --output build/reports/$(LEVEL)/timing_excerpts.rst
 
 clean:
 	rm -rf build/*
