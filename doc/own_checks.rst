@@ -78,14 +78,16 @@ Checks
        the mean arrival, clock pin slew of every register, clock gate and SRAM, the SRAM clock
        advance, the read data hold margin of each SRAM, and hold at the SRAM inputs (see Clock
        report below).
-     - register and clock gate pins 60 ps at TT, SRAM clock pins 60 ps at TT and 200 ps at SS,
-       SRAM advance 70 ps at FF, read data hold margin above 0 at SS and FF, port registers
-       within 5% of the period of the mean
+     - register and clock gate pins 50 ps at TT, SRAM clock pins 60 ps at TT and 200 ps at SS,
+       SRAM advance 70 ps at FF, least SRAM advance at SS under the macro's clock to output,
+       read data hold margin above 0 at SS and FF, port registers within 5% of the period of the
+       mean
      - the first clock tree, whose least SRAM advance was 11.6 ps at FF
        (``runs/backend_clock_tree.rst``); release 1.0's base database for the SRAM pin slews and
        the SS hold margin, and the same database with tightened bars for the register slew, the FF
        hold margin and the advance (``runs/sram_clock_pins.rst``); a routed database without
-       ``CLOCK_SPEF_TT``
+       ``CLOCK_SPEF_TT``; release 1.1's base and ECO databases for the 50 ps bar (57.3 and 60.0 ps
+       at ``u_directory.gate.gate/CLK``)
    * - ``fourstate``
      - An Icarus run of the RTL in four-state logic from an all-X start, in which no control output
        may be unknown once reset has acted (``tests/fourstate``).
@@ -123,12 +125,39 @@ out the wire and any cell between ``rd_out`` and the register, so hold buffers o
 count. The report prints the timer's hold slack of the same path beside it. A wrapper without
 exactly 64 ``read_data`` registers on ``clk`` fails the report.
 
+The bar for register and clock gate pins is 50 ps, 10 ps under the 60 ps limit, so that the kit
+update's raised wire capacitance leaves every pin within the limit (specification, section SRAM
+clock advance). The report tables every clock gate at TT in two groups, ``tree`` for the unit,
+lane and directory gates of the register tree and ``sram`` for the two gates of each SRAM wrapper
+on the SRAM trunk, each with its clock net, driver, routed wire length and slew. A database whose
+SRAM-side gates are not exactly two per macro fails. At SS the report gives the least and the
+greatest SRAM advance, and the least must stay under the macro's clock to output. The greatest is
+only reported, because the wrapper's read data registers, whose margin is judged per macro, are
+the only registers that take the macro's output.
+
 The report also lists each SRAM clock net with its driver and routed length, and the latest
 ``clk`` register at each corner with the clock cells from the ``clk`` port to it. Each bar can be
 tightened from the environment to see it fail on a database that meets it:
 ``CLOCK_BAR_REGISTER_TT_PS``, ``CLOCK_BAR_MACRO_TT_PS``, ``CLOCK_BAR_MACRO_SS_PS``,
 ``CLOCK_BAR_ADVANCE_FF_PS`` and ``CLOCK_BAR_READ_MARGIN_PS``. The report goes to
 ``reports/clock_report.rpt`` in ``STAGE_DIR``.
+
+Report scripts
+==============
+
+Two scripts read a sign-off run's folder and judge nothing, but stop with an error on anything
+they cannot read.
+
+- ``scripts/timing_excerpts.py RUN LEVEL`` writes, for every mode and corner, the worst setup and
+  hold path (start, end, clock network delays, the cells with their delays, slack), the ten worst
+  endpoints from ``sta.tsv`` and the worst slack of each path group. ``make reports`` puts it in
+  ``build/reports/LEVEL/timing_excerpts.rst``. It checks that each path's times add up and that
+  the worst slack of ``sta.tsv`` matches the report. It was seen to fail on a copy of release-7's
+  ``func/SS/setup.rpt`` with one time changed, and on a missing mode folder, a missing report and a
+  ``sta.tsv`` cut before its end.
+- ``scripts/ir_points.py IR NET`` lists the worst terminals and bins of the static drop and, with
+  ``--window``, the power of the instances whose supply terminal lies in a window. It was seen to
+  fail on a voltage file with an unreadable line and on a missing folder.
 
 Scan shift simulation
 =====================
