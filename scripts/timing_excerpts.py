@@ -353,7 +353,8 @@ def main():
 
     out = heading(f'Timing of the {arguments.level} level', '=', over=True)
     out += textwrap.wrap(
-        f'These excerpts are read from the sign-off run in ``{arguments.run}``, for every mode and corner. '
+        'This file was written by ``scripts/timing_excerpts.py``. '
+        f'Its excerpts are read from the sign-off run in ``{arguments.run}``, for every mode and corner. '
         'The worst setup and hold paths are copied from ``setup.rpt`` and ``hold.rpt``, in ns as the reports '
         'print them, with each clock tree folded into its network delay. The worst endpoints come from '
         '``sta.tsv``, which holds the slack of every endpoint, and the worst slack of each path group is '
