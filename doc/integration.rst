@@ -310,23 +310,56 @@ window. This holds for the real layout, because the block's own M7 supply shapes
 0.088 um from every reserved track, and ``make views`` fails when any of them comes closer than
 its wide-metal spacing.
 
-``scripts/lef_trial.tcl`` tries the LEF in a small chip-level OpenROAD run, with nets pinned above
-and below the block on the 16 reserved tracks of one band (runs lef-trial-1 on release 1.0's LEF,
-lef-trial-2 on route-5's and lef-trial-3 on the clean run of release 1.1, all three the same file):
+``scripts/lef_trial.tcl`` tries the LEF in a small chip-level OpenROAD run. Nets are pinned above
+and below the block, one on each reserved track of one band (``TRIAL_BAND`` from 0 to 89) or of
+all 90 bands (``TRIAL_BAND=all``), and each net is guided straight across the block in a gcell
+column one M7 pitch wide that holds its own track. The runs lef-trial-1 to lef-trial-4 all read
+the same LEF file:
 
-- With straight guides, the detailed router placed all 16 nets on the 16 reserved tracks with no
-  violation. Without ``DESIGNRULEWIDTH`` it left the outer tracks empty, and the script failed.
-- The global router found no M7 capacity over the block while M6 is obstructed (36,474 resources,
-  11,750 overflow), whether M7 had its windows or no obstruction at all. With the M6 and M7
-  obstructions removed, M7 had its full capacity. A chip flow in OpenROAD therefore needs its own
-  guides or capacity settings for the nets that cross the block.
-- On band 32 (lef-trial-3), one of the bands with the block's M7 supply pair, the detailed router
-  left the window's two eastern tracks empty and put two nets on reserved tracks of band 33, with no
-  violation, and the script failed. We have not found the cause; a chip run should check the tracks
-  that its crossing nets get over such bands.
+- With all 90 bands at once (lef-trial-4), every one of the 1,436 reserved tracks carried its net
+  across the block on one M7 segment with no DRC marker, on the LEF of both levels.
+- Without ``DESIGNRULEWIDTH`` the router left the outer tracks of a window empty, and the script
+  failed (lef-trial-1 and lef-trial-4). It failed as well with one reserved track closed by an
+  added obstruction.
+- The router's path costs do not read ``DESIGNRULEWIDTH``. The kit's technology LEF sets
+  ``USEMINSPACING OBS OFF``, so track assignment and the maze router keep a wire 0.072 um from the
+  2.016 um wide obstruction, and only the DRC check accepts the outer tracks at 0.032 um. With
+  guides that span several tracks, such as the global router's 0.57 um gcell columns, the router
+  may carry the nets of the outer tracks into the next window. This happened on band 32 in
+  lef-trial-3, and on band 10 when the top was moved against its gcell grid. A chip flow should
+  guide each crossing net to its own track, or check the tracks its nets get.
+- The global router found no M7 capacity over the block while M6 is obstructed (36,474 resources),
+  whether M7 had its windows or no obstruction at all. With the M6 and M7 obstructions removed, M7
+  had its full capacity. A chip flow in OpenROAD therefore needs its own guides or capacity
+  settings for the nets that cross the block.
 - The block routes the clock nets of its north-row SRAMs on its own M7 tracks over the macros
   (specification, section SRAM clock advance). The LEF covers them, and they keep off the reserved
   tracks.
+
+The whole-die run of lef-trial-4 gave the same result on the LEF of both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - Bands
+     - Reserved tracks
+     - Routed, base
+     - Routed, ECO
+     - DRC markers
+     - Result
+   * - 0 to 88
+     - 16 each, 1,424
+     - 1,424
+     - 1,424
+     - 0
+     - pass
+   * - 89
+     - 12
+     - 12
+     - 12
+     - 0
+     - pass
 
 
 Views

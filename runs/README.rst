@@ -423,8 +423,9 @@ Records
 - ``signoff_4.rst``: the cause of signoff-3's clock-pin slew miss, the wrapper registers' clock
   trees, route-4, eco-r4, the base level's sign-off signoff-4 and its record and release runs, and
   the ECO level built on it.
-- ``lef_trial.rst``: lef-trial-1, the chip-level routing trial over release 1.0's LEF abstract
-  with ``scripts/lef_trial.tcl``.
+- ``lef_trial.rst``: the chip-level routing trials over the LEF abstract with
+  ``scripts/lef_trial.tcl``, lef-trial-1 to lef-trial-3 on one band each, and lef-trial-4 with the
+  cause of band 32 and all 1,436 reserved tracks of the 90 bands at once.
 - ``sram_clock_pins.rst``: release 1.0's SRAM clock pins, the kit-update margin on one extraction,
   and the clock report's new bars seen to fail.
 - ``signoff_5.rst``: release 1.1's per-macro SRAM clock gating, the tree attempts cts-5a to cts-5c,
