@@ -22,8 +22,10 @@ lib = ["build/kit/lib/*_FF_*.lib*"]
 rcx = "build/kit/rcx_patterns.rules"
 
 [frozen]
-# On route-7 neither repair pass of the ECO moved a cell (both eco_moved_cells.txt are empty),
-# so no cell is excepted. Fill cells, removed before the repair and inserted again after it,
-# match no change.
+# On route-8 the first repair pass resized _082797_ (AO21) and fanout2432 (BUFx3), and legalization
+# moved them 0.108 and 0.702 um along their rows (eco_moved_cells.txt). No other cell moved. Fill
+# cells, removed before the repair and inserted again after it, match no change.
 start = "build/flow/final.odb"
 keep = ["pins", "pin_order", "outline", "logic", "placement"]
+except = ["_082797_", "fanout2432"]
+reason = "resized by the ECO's repair and moved by legalization within their rows"
