@@ -5,8 +5,9 @@ Design review
 The architecture was reviewed before any design work by reviewers who had no part in it and read
 only the requirements and the architecture description. Each finding below comes with a case that
 fails, and the architecture was fixed for each one. Rows R14 to R17 come from a second reading of
-the fixed architecture, and rows R18 to R22 from a review of the release 1.1 plan (per-macro SRAM
-clock gating and the rebuilt SRAM clock network). The fixes are written into the specification.
+the fixed architecture, rows R18 to R22 from a review of the release 1.1 plan (per-macro SRAM
+clock gating and the rebuilt SRAM clock network), and rows R23 to R27 from a review of the release
+1.2 plan (chip-integration hardening). The fixes are written into the specification.
 
 Severity is serious when the engine would give a wrong result or lose a transfer without a sign,
 moderate when a target or a later stage would be missed, and minor for a budget error with no effect
@@ -194,3 +195,48 @@ on the result.
      - The clock report gains a TT corner with sign-off's TT parasitics, and the kit-update margin
        is read on one extraction with both kits.
      - the clock report's TT figures, and each bar seen to fail once
+   * - R23
+     - Band 32's miss in the chip-level LEF trial was sought in the LEF. The LEF's M7 cover repeats
+       with the band, so band 32's is band 10's moved, and a narrower guide would pass by
+       construction.
+     - serious
+     - The causes were separated by trials before anything changed: bands beside and away from
+       the supply pair, each at both gcell alignments. The cause is in the trial (the router prices
+       the obstruction at its drawn width, so 0.57 um columns let the outer tracks' nets leave).
+       The changed trial still fails without ``DESIGNRULEWIDTH`` and on a closed track.
+     - lef-trial-4 in ``runs/lef_trial.rst``: all 1,436 reserved tracks of the 90 bands at once
+       on the LEF of both levels, 0 markers
+   * - R24
+     - The integration notes gave release 1.0's clock reference (408.5 ps at SS, 237.8 ps at FF)
+       while release 1.1 reads 349.5 and 208.1 ps, and its IR figure.
+     - serious
+     - The notes name the release their views belong to and give that release's mean arrivals,
+       port-register spread per corner, worked example and IR per rail, from its release runs.
+     - ``doc/integration.rst`` at release 1.1's figures (release-7, release-eco-4), checked
+       against the clock report on route-7's final databases
+   * - R25
+     - The 50 ps bar for clock-gate pins covers 44 SRAM-side gates that the named fix does not
+       reach, and their trunk sets the macro edges. An SS advance past the macro's 196 ps clock to
+       output broke hold on the wrapper registers before.
+     - moderate
+     - The clock report tables the two groups apart. The SRAM-side trunk was not changed (its
+       gates read 16.5 to 18.5 ps). At SS the report judges the least advance against the clock to
+       output, reports the greatest, and judges the read data hold margin per macro.
+     - the clock report on route-8's two levels; the read data margin at SS fails on the ECO level
+       (-3.2 ps) and stays open
+   * - R26
+     - The IR worst point belongs to the tree that the release rebuilds, so a before-and-after at
+       one cell compares two trees.
+     - moderate
+     - Route-7's drop was analysed first: the VDD rails against both macro rows had no strap via
+       between the channels. The grid was fixed there and read again on route-7 and on route-8.
+     - ``runs/power_grid_rows.rst`` and route-8's sign-off IR figures
+   * - R27
+     - A repeat build through the stage cache is identical by construction and cannot say why
+       route-5 synthesized to other cells than route-7.
+     - moderate
+     - The input was traced to the order in which ``splitnets`` creates nets, which changes from
+       run to run. The canonical design is sorted before the main synthesis, and the synthesis hash
+       holds the tool version and scripts.
+     - ``runs/synth_repeat.rst``: two fresh clones and route-8's clean run gave the same netlist
+       byte for byte, 78,143 cells

@@ -9,10 +9,12 @@ section Floorplan) and does not change through the kit-update ECO. The block is 
 west edge toward the I/O front end, its north edge toward the netlist unit and its south edge
 toward the AHB fabric.
 
-The delivered views are those of release 1.0 (commit 9945f00), and the figures below are its
-runs' unless a row names another. Release 1.1 keeps the outline, the pins and the macro placement
-(``scripts/check_frozen.tcl`` compares them with release 1.0's final database), so its LEF
-abstract is the same file.
+The delivered views are those of release 1.1 (commit f96ff74, clean run route-7), and the figures
+below are its release runs' (release-7 for the base level, release-eco-4 for the ECO level) unless
+a row names another. Releases 1.0 and 1.1 share the outline, the pins and the macro placement
+(``scripts/check_frozen.tcl`` compares them with release 1.0's final database), and their LEF
+abstracts are the same file. The clock arrivals and the IR drop of the two releases differ, and a
+chip built on release 1.0's figures must take these instead.
 
 
 Instantiation
@@ -115,24 +117,33 @@ the sign-off run.
      - Port registers, farthest from the mean
    * - ``clk``
      - SS
-     - 408.5 ps
-     - 20.8 ps (519 registers)
+     - 349.5 ps
+     - 25.1 ps (520 registers)
+   * - ``clk``
+     - TT
+     - 258.8 ps
+     - 17.7 ps
    * - ``clk``
      - FF
-     - 237.8 ps
-     - 17.0 ps
+     - 208.1 ps
+     - 13.4 ps
    * - ``hclk``
      - SS
-     - 139.3 ps
-     - 3.6 ps (79 registers)
+     - 117.2 ps
+     - 3.0 ps (79 registers)
+   * - ``hclk``
+     - TT
+     - 91.2 ps
+     - 2.9 ps
    * - ``hclk``
      - FF
-     - 93.9 ps
-     - 3.0 ps
+     - 76.8 ps
+     - 2.9 ps
 
-All of them are figures of run signoff-4 (the base level rebuilt from the clock tree on at commit
-98c654a); sign-off read the mean ``clk`` arrival as 408.5 ps at SS, 299.2 ps at TT and 237.8 ps
-at FF. The SRAM clock pins are clocked ahead of the registers on a trunk
+All of them are figures of release 1.1's base level (route-7). The clock report read them on
+``final.odb`` with the flow's extraction at SS and FF and with release-7's TT parasitics, and
+sign-off's release run release-7 gave the same mean arrivals. Release 1.0's were 408.5 ps at SS
+and 237.8 ps at FF, so a chip register timed to them would be 59 ps off at SS and 30 ps at FF. The SRAM clock pins are clocked ahead of the registers on a trunk
 of their own (specification, section SRAM clock advance) and do not count into the mean.
 
 
@@ -167,9 +178,9 @@ of its clock in the table above, not from the clock pin. An input must be stable
 within its delay after the clock edge reaches the mean register, and an output is stable at the
 pin its delay before the next edge reaches the mean register. With the chip's own registers on a
 link clocked at the block's mean arrival, the chip therefore has exactly the delay below for its
-side of the path. At SS an input of the step link must arrive within ``437 + 600 = 1,037 ps``
-of the clock edge at the ``clk`` port, and a state output is valid at the pin at most
-``1,250 + 437 - 650 = 1,037 ps`` after that edge.
+side of the path. At SS an input of the step link must arrive within ``350 + 600 = 950 ps`` of
+the clock edge at the ``clk`` port, and a state output is valid at the pin at most
+``1,250 + 350 - 650 = 950 ps`` after that edge (release 1.1's mean arrival of 349.5 ps, rounded).
 
 The minimum delays are 0 on every port. A chip register that launches into the block must
 therefore not be clocked earlier than the block's mean arrival by more than its own clock to
@@ -261,16 +272,18 @@ and 2.5 mW added for each of the 22 SRAMs.
      - Share used
      - Place
    * - ``VDD``
-     - 15.0 mV, 2.14%
-     - 71%
-     - ``sram_clock_gate_3``
+     - 18.1 mV, 2.58%
+     - 86%
+     - ``delaybuf_12_clk``, in the row under the north macro row
    * - ``VSS``
-     - 10.5 mV, 1.50%
-     - 50%
+     - 9.1 mV, 1.30%
+     - 43%
      - ``u_scratch.g_macro[3].u_sram.macro``
 
-Both rows are figures of run signoff-4, with 97.6 mW in all at the typical corner, or about 139 mA on each
-rail. The chip's drop from its supply down to the block's M9 pins adds to the block's own, so the
+Both rows are figures of release-7 (release 1.1's base level), with 79.6 mW in all at the typical
+corner, or about 114 mA on each rail. The ECO level read 2.60% and 1.30% (release-eco-4). The VDD
+point lies on a rail that the grid fed only from the channels between the macros, and the grid has
+been changed for the next release (run record Power grid at the macro rows). The chip's drop from its supply down to the block's M9 pins adds to the block's own, so the
 chip budget for that path must leave room for the block's 3%.
 
 
@@ -404,7 +417,10 @@ loaded, because with more than one loaded the fast model takes the slow clock-to
 
 ``make reports LEVEL=NAME SIGNOFF_RUN=DIR`` gathers the sign-off reports of one level from the
 folder of its whole sign-off run into ``build/reports/NAME``. The defaults are ``base`` and
-``build/signoff/full``. The target fails when any expected report is missing.
+``build/signoff/full``. The target fails when any expected report is missing. It also writes
+``timing_excerpts.rst`` there (``scripts/timing_excerpts.py``): for every mode and corner, the worst
+setup and hold path, the ten worst endpoints and the worst slack of each path group. Release 1.1's
+are committed as ``runs/timing_release_7_base.rst`` and ``runs/timing_release_7_eco.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -448,9 +464,22 @@ Floorplan.
 Differences of the ECO level
 ============================
 
-The ECO level was built from the base level's final database of run signoff-4 and signed off
-(run signoff-eco-2, commit c12c3c6: SIGNOFF PASS, also with ``--release``). Its own figures, which
+Release 1.1's ECO level was built from the base level's final database of route-7 and signed off
+(release-eco-4 at commit f96ff74: SIGNOFF PASS with ``--release``). Its own figures, which
 integration should use for this level, are:
+
+- setup slack +13.0 ps at SS, +154.6 ps at TT, +230.9 ps at FF in ``func``; hold +18.6 ps at SS,
+  +15.0 ps at TT, +10.2 ps at FF, in both modes; TNS 0;
+- mean ``clk`` arrival 354.9 ps at SS, 262.5 ps at TT, 211.0 ps at FF, and ``hclk`` 119.7, 93.1
+  and 78.4 ps (2 to 6 ps later than the base's), with the port registers at most 25.0 ps from the
+  ``clk`` mean;
+- clock-pin slew at typical at most 32.0 ps on registers and 60.0 ps on the clock gate
+  ``u_directory.gate.gate``;
+- static IR drop 2.60% on VDD and 1.30% on VSS, 79.9 mW at the typical corner;
+- no start buffer, then 15 cells added and 200 Vt swaps over two passes, no cell resized or moved;
+  414 nets routed again; no banned cell before or after.
+
+Release 1.0's ECO level (run signoff-eco-2, commit c12c3c6, built on signoff-4) read:
 
 - setup slack +10.8 ps at SS, +150.7 ps at TT, +224.8 ps at FF in ``func``; hold +6.2 ps at SS,
   +4.3 ps at TT, +5.0 ps at FF, in both modes; TNS 0;

@@ -124,15 +124,14 @@ of the old one. The thread count stays out of the stamp because it did not chang
      - 10,775
 
 Note that the fix does not reproduce route-7. No setting does, because route-7's netlist followed
-from the order in which its run happened to create the split nets. The next clean build will
-synthesize 78,143 cells, which is 705 fewer than route-7's. Its flops carry the same instance
-names as route-7's.
+from the order in which its run happened to create the split nets. The next clean build, route-8
+(commit 68af938), synthesized 78,143 cells, 705 fewer than route-7's, and its ``synth.v`` is
+identical byte for byte to that of both fixed clones. Its flops carry the same instance names as
+route-7's, and sign-off's equivalence and design checks passed on it (``signoff_8.rst``).
 
 Not checked
 ===========
 
-- Nothing after synthesis has run on the 78,143-cell netlist: no placement, timing, routing,
-  equivalence check or sign-off.
 - We did not read the Yosys 0.69 source of ``splitnets``, and we did not find what changes the
   order between runs. The fix does not depend on it, since it sorts whatever order comes out.
 - The main synthesis was shown to repeat on three canonical files only. We did not test it for
