@@ -383,6 +383,42 @@ gives cells and macros together.
      - 0
      - 0
      - SIGNOFF PASS on each
+   * - synth repeat trials
+     - synthesis alone in fresh clones of 7801b95, at 6 and 8 threads, with and without the
+       thread pool, on each route's kept canonical design, and with the sorted design
+     -
+     -
+     -
+     -
+     -
+     - 78,848 cells six times in seven unsorted, 78,600 on route-5's design, 78,143 sorted twice
+   * - grid trial
+     - route-7's final database with its grid rebuilt at the old and the new macro halo, then
+       ``signoff run --only ir``
+     -
+     -
+     -
+     -
+     -
+     - VDD 2.58% (old halo) and 1.57% (new)
+   * - route-8, signoff-8, signoff-eco-5
+     - clean run of 68af938 (``make -j2 signoff``, both levels, every own check); signoff-8 failed
+       on record only, signoff-eco-5 stopped by the kernel for lack of memory, the ECO level's clock
+       report failed on the read data margin at SS (-3.2 ps)
+     - +14.3 ps (+15.0 ps ECO)
+     - 0
+     - +5.7 ps (SS; +10.0 ps ECO)
+     - 0
+     - 0
+     - 85,347 cells (85,366 ECO), 56.02%; 79.8 mW (80.0 ECO)
+   * - record-8, release-8, record-eco-5, release-eco-5
+     - ``--record`` and ``--release`` on route-8's build, both levels
+     - as route-8
+     - 0
+     - as route-8
+     - 0
+     - 0
+     - RELEASE_ROW
 
 Records
 =======
@@ -437,3 +473,14 @@ Records
 - ``signoff_7.rst``: route-7, the clean run of release 1.1, its sign-off, record and release runs on
   both levels, with timing, power, clock, IR, cell and ECO figures, the picture ``signoff_7.png``,
   and the DRC windows of release-7 in ``drc_windows_release_7.txt``.
+- ``timing_release_7_base.rst``, ``timing_release_7_eco.rst``: the worst setup and hold paths, the
+  ten worst endpoints and the path groups' worst slacks of release-7 and release-eco-4 in every mode
+  and corner, written by ``scripts/timing_excerpts.py``.
+- ``synth_repeat.rst``: why route-5 and route-7 synthesized to other cells from the same inputs,
+  the synthesis trials, and the sorted canonical design.
+- ``power_grid_rows.rst``: release 1.1's worst VDD point, the rails against the macro rows that the
+  grid did not reach, and the grid trial on route-7's database.
+- ``signoff_8.rst``: route-8, the clean run of the release 1.2 changes, its sign-off, record and
+  release runs on both levels, the clock gates before and after, the SRAM advance and read data
+  margins, IR, power and cells, the picture ``signoff_8.png``, and the timing excerpts
+  ``timing_release_8_base.rst`` and ``timing_release_8_eco.rst``.

@@ -21,20 +21,61 @@ for this change alone, and it rebuilds the SRAM clock network. Its clean run rou
 9212ae5) built both levels from an empty build; record and release runs followed on that build
 (`runs/signoff_7.rst`). Power fell from 97.6 to 79.6 mW on the base level against the 82 mW goal.
 
-What stays open, in `signoff/pending` and the run records. No sign-off check and no bar of our own
-checks fails; one band of the chip-level LEF trial does:
+Release 1.2 (chip-integration hardening) is built but not declared. Its clean run route-8 (commit
+68af938) keeps release 1.1's RTL, outline, pins and macro placement, and changes four things: the
+synthesis now repeats exactly, the core grid reaches the rows against the macro rows, each register
+tree clock gate gets a buffer beside it, and the clock report holds register and gate pins to 50 ps.
+Both levels give SIGNOFF PASS with `--record`, and the base level with `--release` as well, but
+our own clock report fails the ECO level's read data hold margin at SS (`runs/signoff_8.rst`).
 
-- The worst clock pin of our own 60 ps bar is a clock gate, `u_directory.gate.gate/CLK`: 57.3 ps
-  on the base level and 59.994 ps on the ECO level with the updated kit, 0.006 ps inside the bar.
-  Its net is an upper level of the register tree, which the far-sink buffers do not reach
-  (`runs/signoff_7.rst`). Register clock pins read 30.8 and 32.0 ps.
+What stays open, in `signoff/pending` and the run records:
+
+- Route-8's read data hold margin at SS is -3.2 ps on the ECO level and +2.7 ps on the base level,
+  at cache macro 11 (release 1.1: +27.0 and +31.7 ps). Sign-off's hold slack on that path is
+  +27.8 and +32.1 ps. The cause has not been separated, and release 1.2 waits for it.
+- On route-8 the port registers of `clk` lie up to 57.5 ps from the mean arrival at SS, 4.6% of
+  the period against the 5% bar (release 1.1: 25.1 ps). The gate buffers add a cell to seven gated
+  branches, which is the likely cause, but this was not analysed further.
 - Mutant 109 survives the locked bench and is caught by the unit bench `tests/unit/eie_sram_tb.sv`;
   the mutants check passes with 27 of 30 and 18 of 20.
-- The chip-level LEF trial fails on band 32 (two nets off the window), the same on route-6's LEF,
-  with the cause not found (`runs/lef_trial.rst`).
-- The worst VDD drop, 2.58% base and 2.60% ECO, sits at a clock delay buffer under the north macro
-  row; the grid was not changed.
 - Every SRAM timing figure rests on the macro's typical-only view and is an estimate.
+
+Closed since release 1.1, on route-8 or in trials on release 1.1's files:
+
+- The clock-gate pin `u_directory.gate.gate/CLK` (57.3 ps base, 59.994 ps ECO on release 1.1)
+  reads 7.2 and 7.3 ps. Every register tree gate reads at most 8.0 ps and every SRAM-side gate
+  18.5 ps on either level.
+- The chip-level LEF trial routes all 1,436 reserved M7 tracks of the 90 bands at once with no
+  marker, on the LEF of both levels (lef-trial-4 in `runs/lef_trial.rst`). Band 32's earlier miss
+  came from the trial's wide guides, not from the LEF.
+- The worst VDD drop falls from 2.58% to 1.56% on the base level (`runs/power_grid_rows.rst`).
+- Synthesis repeats exactly, 78,143 cells in three fresh builds (`runs/synth_repeat.rst`).
+
+### Thinnest margins
+
+The five thinnest margins of each level on route-8 (record runs record-8 and record-eco-5, and the
+clock report of the clean run), with release 1.1's figures beside them (release runs release-7 and
+release-eco-4, and the clock report on their databases). The last row of each level is the clock
+pin bar, release 1.1's thinnest margin.
+
+| Level | Margin | Bar | Release 1.1 | Route-8 |
+|---|---|---|---|---|
+| base | read data hold margin at SS (own) | above 0 | +31.7 ps | +2.7 ps |
+| base | utilization at placement | at most 55% | 54.79% | 54.92% |
+| base | port registers of `clk` from the mean, SS (own) | at most 5% of the period | 2.0% | 4.6% (57.5 ps) |
+| base | worst hold, all modes and corners | above 0 | +10.3 ps (FF) | +5.7 ps (SS) |
+| base | worst setup, all modes and corners | above 0 | +14.0 ps (`func` SS) | +14.3 ps (`func` SS) |
+| base | register and gate clock pins at TT (own) | 60 ps (release 1.1), 50 ps (route-8) | 57.3 ps | 29.1 ps |
+| ECO | read data hold margin at SS (own) | above 0 | +27.0 ps | -3.2 ps, fails |
+| ECO | utilization at placement | at most 55% | 54.79% | 54.92% |
+| ECO | port registers of `clk` from the mean, SS (own) | at most 5% of the period | 2.0% | 4.6% (57.1 ps) |
+| ECO | worst hold, all modes and corners | above 0 | +10.2 ps (FF) | +10.0 ps (TT) |
+| ECO | worst setup, all modes and corners | above 0 | +13.0 ps (`func` SS) | +15.0 ps (`func` SS) |
+| ECO | register and gate clock pins at TT (own) | 60 ps (release 1.1), 50 ps (route-8) | 59.994 ps | 30.1 ps |
+
+Release 1.1's thinnest margin was the gate pin (0.006 ps on the ECO level), route-8's is the read
+data margin. Power comes next, 79.6 and 79.9 mW on release 1.1 and 79.8 and 80.0 mW on route-8,
+against the 82 mW goal.
 
 ## Targets and results
 
@@ -104,6 +145,9 @@ find one, and each release builds from its commit with `make signoff`.
 | 1.0 | 9945f00 | first signed-off block, both levels | SIGNOFF PASS with `--release` on both levels (base at 5c48948, ECO level at c12c3c6) |
 | 1.1 | f96ff74 | per-macro SRAM clock gating and the rebuilt SRAM clock network | SIGNOFF PASS with `--release` on both levels at f96ff74, on the clean run route-7 of 9212ae5 (`runs/signoff_7.rst`); earlier candidates route-5 (34d2a3c) and route-6 (f2995a1) are in `runs/signoff_5.rst` |
 
+Release 1.2's clean run route-8 (commit 68af938) is not declared: its ECO level misses our own read
+data hold margin at SS (above).
+
 Release 1.0 needed no input change between 5c48948 and c12c3c6 on the base level. Its later
 commits touch only documents and `runs/signoff.csv`. Release 1.1's commits after 9212ae5 touch
 only `signoff/`, `runs/`, `scripts/` and documents, none of them an input of a flow stage.
@@ -123,12 +167,14 @@ listed in `flow/README.rst`.
 
 `make signoff` builds the block from the sources to GDS and views, then runs the whole
 `signoff run signoff/eie_engine.toml` and every own check on the final database, and gathers the
-hand-off reports into `build/reports/base` (`make reports`). Release 1.1's clean run (route-7,
-8 threads a stage, `make -j2 signoff`) took 3 h 03 min for both levels, sign-off and own checks
-included. It stays out
-of CI. A route session of the routed repair takes about 15 GB beside its 16 GB parent, so on this 48 GB
+hand-off reports into `build/reports/base` (`make reports`), among them the timing excerpts of
+`scripts/timing_excerpts.py`. Release 1.1's clean run (route-7, 8 threads a stage,
+`make -j2 signoff`) took 3 h 03 min for both levels, sign-off and own checks included, and
+route-8 3 h 01 min. It stays out of CI. A route session of the routed repair takes about 15 GB beside its 16 GB parent, so on this 48 GB
 machine nothing else large may run beside it. The kernel stopped one that ran beside two sign-off
 runs (`runs/signoff_4.rst`). `make -j2 signoff` builds the kit-update ECO while the base level is signed off.
+A sign-off run itself reached 11.5 GB on route-8, and one of three sign-off runs side by side was
+stopped the same way (`runs/signoff_8.rst`).
 
 ## Tools
 
