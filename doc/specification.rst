@@ -933,7 +933,8 @@ delay into its branch ahead of timing repair. Register and clock gate clock pins
 at typical on both levels by the clock report, 10 ps under the 60 ps limit. The kit update's
 raised wire capacitance added up to 2.7 ps to a pin of release 1.1, and a pin at the end of a long
 upper net has no repair step after the tree, so the margin covers the update with room to spare.
-The SRAM-side gates sit at their stations, 1 to 8 um from the station buffer, and read 17 to 19 ps.
+The SRAM-side gates sit at their stations, 1 to 8 um from the station buffer, and read 16.5 to
+18.8 ps at typical on route-7 and route-8.
 
 
 Resets
