@@ -418,7 +418,7 @@ gives cells and macros together.
      - as route-8
      - 0
      - 0
-     - RELEASE_ROW
+     - SIGNOFF PASS on each
 
 Records
 =======

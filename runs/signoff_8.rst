@@ -40,9 +40,9 @@ passed on both levels.
    * - record-eco-5, ``--record`` at commit 6f8b18e
      - ECO
      - SIGNOFF PASS, 28 passed; ``runs/signoff.csv`` committed as 0d54569
-   * - release-eco-5
+   * - release-eco-5, ``--release`` at commit 0d54569
      - ECO
-     - ECO_RELEASE
+     - SIGNOFF PASS, 29 passed, nothing open
 
 Two resized cells of the ECO level's first repair pass were moved by legalization within their rows
 (``_082797_`` by 0.108 um and ``fanout2432`` by 0.702 um), and a first record run of the ECO level
@@ -50,8 +50,8 @@ failed the frozen placement on them. The ECO configuration excepts them since 6f
 reason. The record and release runs read route-8's build unchanged: the commits after 68af938 touch
 only ``signoff/``, ``runs/``, ``scripts/`` and documents, which no stage hashes.
 
-The own clock report fails on the ECO level: the read data hold margin at SS is -3.2 ps (below).
-Release 1.2 is therefore not declared.
+Both levels pass sign-off with ``--release``. The own clock report fails on the ECO level: the read
+data hold margin at SS is -3.2 ps (below). Release 1.2 is therefore not declared.
 
 .. image:: signoff_8.png
 
@@ -269,6 +269,15 @@ macro 11's read data registers beside far-register buffers, against one on route
 registers' mean to 35 to 45 ps before the tree only at FF. The lag of the latest register grows
 about 2.3 times from FF to SS. This is one attempt, and the cause has not been separated further.
 The miss is an own open row in ``signoff/pending``.
+
+The timer's hold path at SS on the base level's ``final.odb`` with the flow's extraction
+(``report_checks -path_delay min -through`` the macro's ``rd_out[30]``) shows where the lag comes
+from. The macro clock reaches the pin at 154.0 ps and ``rd_out[30]`` changes at 350.2 ps. The
+capture clock leaves the read gate at 166.0 ps and then passes one ``BUFx2`` delay buffer (44.4 ps)
+and three levels of ``BUFx6f`` (39.9, 42.7 and 47.1 ps, each driving 20 to 23 fF with 43 to 49 ps of
+output slew), then the far-register buffer ``sram_read_clock_buffer_2_far_3`` (32.8 ps), and
+reaches the register at 373.1 ps. The path's slack is +32.1 ps, after 20.4 ps of clock
+reconvergence pessimism removal.
 
 IR drop
 =======

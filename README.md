@@ -25,8 +25,8 @@ Release 1.2 (chip-integration hardening) is built but not declared. Its clean ru
 68af938) keeps release 1.1's RTL, outline, pins and macro placement, and changes four things: the
 synthesis now repeats exactly, the core grid reaches the rows against the macro rows, each register
 tree clock gate gets a buffer beside it, and the clock report holds register and gate pins to 50 ps.
-Both levels give SIGNOFF PASS with `--record`, and the base level with `--release` as well, but
-our own clock report fails the ECO level's read data hold margin at SS (`runs/signoff_8.rst`).
+Both levels give SIGNOFF PASS with `--release` (release-8 at 5bbae42, release-eco-5 at 0d54569),
+but our own clock report fails the ECO level's read data hold margin at SS (`runs/signoff_8.rst`).
 
 What stays open, in `signoff/pending` and the run records:
 
@@ -145,8 +145,8 @@ find one, and each release builds from its commit with `make signoff`.
 | 1.0 | 9945f00 | first signed-off block, both levels | SIGNOFF PASS with `--release` on both levels (base at 5c48948, ECO level at c12c3c6) |
 | 1.1 | f96ff74 | per-macro SRAM clock gating and the rebuilt SRAM clock network | SIGNOFF PASS with `--release` on both levels at f96ff74, on the clean run route-7 of 9212ae5 (`runs/signoff_7.rst`); earlier candidates route-5 (34d2a3c) and route-6 (f2995a1) are in `runs/signoff_5.rst` |
 
-Release 1.2's clean run route-8 (commit 68af938) is not declared: its ECO level misses our own read
-data hold margin at SS (above).
+Release 1.2's clean run route-8 (commit 68af938) is not declared. Both its levels give SIGNOFF PASS
+with `--release`, but its ECO level misses our own read data hold margin at SS (above).
 
 Release 1.0 needed no input change between 5c48948 and c12c3c6 on the base level. Its later
 commits touch only documents and `runs/signoff.csv`. Release 1.1's commits after 9212ae5 touch
