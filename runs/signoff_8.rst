@@ -279,6 +279,36 @@ output slew), then the far-register buffer ``sram_read_clock_buffer_2_far_3`` (3
 reaches the register at 373.1 ps. The path's slack is +32.1 ps, after 20.4 ps of clock
 reconvergence pessimism removal.
 
+One trial points at the steering. We ran the clock-tree stage again from route-8's ``place.odb``
+with the read registers steered to 45 to 55 ps before the tree at FF in place of 35 to 45 ps
+(``read_lead`` at 55 ps in a copy of ``flow/cts.tcl``), and read the clock report on placement
+parasitics. Macro 11 then took four delay buffers in place of five:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, placement parasitics
+     - route-8 ``cts.odb``
+     - trial
+   * - read data margin at SS, macro 11
+     - +16.2 ps
+     - +50.0 ps
+   * - read data margin at FF, macro 11
+     - +81.4 ps
+     - +98.6 ps
+   * - least advance at FF
+     - 76.2 ps
+     - 74.2 ps
+   * - port registers of ``clk`` from the mean at SS
+     - 49.8 ps
+     - 50.8 ps
+   * - hold buffers added by the stage's repair
+     - 93
+     - 109
+
+The trial was not routed or signed off, and its effect on hold between the read registers and the
+register tree after routing is unknown. The flow is unchanged.
+
 IR drop
 =======
 
