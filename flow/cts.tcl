@@ -489,9 +489,53 @@ puts "cts: $stage delay buffers ahead of the register tree"
 # per macro, until the registers' mean at FF is between 45 and 35 ps ahead of
 # the tree's. Scan inputs that miss hold across the boundary get delay cells
 # of their own after repair.
+# Steering at FF alone left the margin at SS to chance: a BUFx2 delays about
+# 20 ps at FF and 43 ps at SS, so on route-8 macro 11 took a fifth buffer
+# and its margin at SS was 16.2 ps at placement and -3.2 ps on the ECO
+# level's routed database. A buffer is therefore taken out again, and the
+# macro steered no further, when it leaves the latest read register's margin
+# at SS below 40 ps on placement parasitics, the margin being the macro
+# view's clock to output (196.2 ps, the same at every corner) less 14 ps for
+# the register's hold time and the SDC's hold uncertainty (6 and 8 ps) less
+# the register's lag behind the macro clock. Route-8 lost 13.5 ps (base) and
+# 19.4 ps (ECO level) of that margin from placement to the final database.
 puts "cts: $read_buffer_count buffers in the wrapper register trees"
 
 set read_lead 45e-12
+set read_clock_to_output 196.2e-12
+set read_hold_allowance 14e-12
+set read_margin_floor 40e-12
+
+proc read_margin_ss {macro} {
+  global srams read_chains read_clock_to_output read_hold_allowance
+  sta::worst_slack_cmd max
+  set inst [lindex $srams $macro 0]
+  set vertex [lindex [[sta::find_pin "[$inst getName]/clk"] vertices] 0]
+  set macro_arrival [dict get [::clock_arrival::at_vertex $vertex rise 1] clk ss]
+  set latest ""
+  foreach pin [lindex [dict get $read_chains $macro] 2] {
+    set time [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk ss]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  return [expr {$read_clock_to_output - $read_hold_allowance - ($latest - $macro_arrival)}]
+}
+
+# Takes out the last delay buffer behind a macro's read gate.
+proc remove_read_delay {macro} {
+  global read_chains
+  lassign [dict get $read_chains $macro] tail leaves registers length
+  set delay [[$tail getFirstOutput] getInst]
+  set before [[$delay findITerm A] getNet]
+  foreach term $leaves {
+    $term disconnect
+    $term connect $before
+  }
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $tail
+  dict set read_chains $macro [list $before $leaves $registers [expr {$length - 1}]]
+}
 
 proc read_lags {} {
   global read_chains
@@ -517,10 +561,11 @@ proc read_lags {} {
   return $lags
 }
 
+set read_held {}
 for {set round 0} {$round <= 12} {incr round} {
   set late {}
   dict for {macro lag} [read_lags] {
-    if {$lag < -$read_lead} {
+    if {$lag < -$read_lead && $macro ni $read_held} {
       lappend late $macro
     }
   }
@@ -550,10 +595,26 @@ for {set round 0} {$round <= 12} {incr round} {
   global_connect
   detailed_placement -max_displacement {30 60}
   estimate_parasitics -placement
+  set removed {}
+  foreach macro $late {
+    set margin [read_margin_ss $macro]
+    if {$margin < $read_margin_floor} {
+      remove_read_delay $macro
+      lappend read_held $macro
+      lappend removed $macro
+      puts [format "cts: macro %d, buffer %d taken out again, read data margin at SS %.1f ps with it" \
+        $macro [expr {[lindex [dict get $read_chains $macro] 3] + 1}] [expr {$margin * 1e12}]]
+    }
+  }
+  if {[llength $removed]} {
+    global_connect
+    detailed_placement -max_displacement {30 60}
+    estimate_parasitics -placement
+  }
 }
 dict for {macro lag} [read_lags] {
-  puts [format "cts: macro %d, %d buffers, read data registers %.1f ps from the tree mean at FF" \
-    $macro [lindex [dict get $read_chains $macro] 3] [expr {$lag * 1e12}]]
+  puts [format "cts: macro %d, %d buffers, read data registers %.1f ps from the tree mean at FF, margin at SS %.1f ps" \
+    $macro [lindex [dict get $read_chains $macro] 3] [expr {$lag * 1e12}] [expr {[read_margin_ss $macro] * 1e12}]]
 }
 least_advance ff
 least_advance ss
