@@ -919,7 +919,17 @@ some macros' registers over 126 x 69 um: with one ``BUFx12f`` per macro, their c
 gate and its tree are added one at a time until the macro's registers lead the tree's mean by 35
 to 45 ps at FF. The lag after the macro grows about 2.3 times from FF to SS, while the typical-only
 macro view keeps its clock-to-output, and a lead of 10 to 20 ps left no hold margin on ``rd_out``
-at SS. A register
+at SS. A ``BUFx2`` delays about 20 ps at FF and 43 ps at SS, so steering at FF alone left the
+margin at SS to chance: on route-8 cache macro 11 kept a buffer that left its latest register
+16.2 ps of margin at SS with placement parasitics and -3.2 ps on the ECO level's final database.
+A buffer is therefore taken out again, and its macro steered no further, when it leaves the latest
+read data register less than 40 ps of margin at SS with placement parasitics (the macro view's
+196.2 ps clock to output, less 14 ps for the register's hold time and the clock's hold
+uncertainty, less the register's lag after the macro clock). Route-8 lost 13.5 ps of that margin on
+the base level and 19.4 ps on the ECO level between the clock-tree stage and the final database.
+In a trial of the clock-tree stage from route-8's placement, five macros lost their only buffer,
+their registers then led the tree by 46.5 to 51.3 ps at FF, and the least margin at SS rose from
+16.2 to 44.2 ps at that stage. A register
 more than 30 um from its leaf buffer gets a buffer of its own fed like the leaf, and so does every
 register-tree sink more than 40 um from its leaf. The clock report checks both per macro
 (document Own checks).
