@@ -616,6 +616,120 @@ dict for {macro lag} [read_lags] {
   puts [format "cts: macro %d, %d buffers, read data registers %.1f ps from the tree mean at FF, margin at SS %.1f ps" \
     $macro [lindex [dict get $read_chains $macro] 3] [expr {$lag * 1e12}] [expr {[read_margin_ss $macro] * 1e12}]]
 }
+
+# PORT REGISTERS
+# The SDC measures every port budget from the mean register arrival, and the
+# clock report holds the port registers of clk within 5% of the period
+# (62.5 ps) of it at SS. On route-9 the 16 refill_key registers of the
+# directory, which drive miss_pattern, shared one leaf below a slow net of
+# the directory's gated tree (clkbuf_2_2_0, 45 fF and 56 ps of slew at SS)
+# and arrived 63.5 ps after the mean on the final database, 12.6 ps more
+# than at this stage; every other port register lay within 38 ps of it.
+# Port registers more than 40 ps after the mean at SS here are taken off
+# their leaf, one group per leaf, onto a buffer of the leaf's master beside
+# them and fed like the leaf. A fresh buffer fed like the leaf sees the
+# leaf's input slew, so while its group stays late it is fed one level
+# higher, at most three times.
+set port_late 40e-12
+set port_inputs [get_ports {step_* state_ready fill_* miss_ready}]
+set port_outputs [get_ports {step_ready state_valid state_data* state_last state_stale fill_ready miss_valid miss_pattern*}]
+set port_registers {}
+foreach search [list [list -from $port_inputs] [list -to $port_outputs]] {
+  foreach path [find_timing_paths {*}$search -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    foreach end {startpoint endpoint} {
+      if {![catch {get_cells -of_objects [get_property $path $end]} cell] && [llength $cell]} {
+        dict set port_registers [get_full_name $cell] 1
+      }
+    }
+  }
+}
+if {![dict size $port_registers]} {
+  error "cts: no port registers of clk found"
+}
+
+proc late_port_pins {} {
+  global port_registers port_late
+  sta::worst_slack_cmd max
+  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set total 0.0
+  dict for {pin corners} $arrivals {
+    set total [expr {$total + [dict get $corners ss]}]
+  }
+  set mean [expr {$total / [dict size $arrivals]}]
+  set late {}
+  set farthest 0.0
+  dict for {pin corners} $arrivals {
+    if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
+      continue
+    }
+    set offset [expr {[dict get $corners ss] - $mean}]
+    set farthest [expr {max($farthest, abs($offset))}]
+    if {$offset > $port_late} {
+      lappend late [sta::sta_to_db_pin $pin]
+    }
+  }
+  puts [format "cts: %d port registers of clk, farthest %.1f ps from the mean at SS, %d later than %.0f ps" \
+    [dict size $port_registers] [expr {$farthest * 1e12}] [llength $late] [expr {$port_late * 1e12}]]
+  return $late
+}
+
+set port_buffers {}
+for {set round 0} {$round <= 3} {incr round} {
+  set late [late_port_pins]
+  if {![llength $late]} {
+    break
+  }
+  if {$round == 3} {
+    error "cts: port registers still late after three rounds"
+  }
+  set groups {}
+  foreach term $late {
+    dict lappend groups [[$term getNet] getName] $term
+  }
+  dict for {name terms} $groups {
+    set net [[lindex $terms 0] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver getName] in $port_buffers} {
+      # Feed the group's own buffer one level higher.
+      set above [[[$driver findITerm A] getNet] getFirstOutput]
+      if {$above eq "NULL" || [[$above getInst] findITerm A] eq "NULL"} {
+        error "cts: no buffer above [$driver getName]"
+      }
+      set feed [[[$above getInst] findITerm A] getNet]
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $feed
+      puts "cts: [$driver getName] now fed from [$feed getName]"
+      continue
+    }
+    if {[$driver findITerm A] eq "NULL"} {
+      error "cts: late port registers on [$net getName], which no buffer drives"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach term $terms {
+      lassign [[$term getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer_name "clock_port_buffer_[llength $port_buffers]"
+    set buffer [odb::dbInst_create $block [$driver getMaster] $buffer_name]
+    $buffer setLocation [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block $buffer_name]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $buffer_net
+    foreach term $terms {
+      $term disconnect
+      $term connect $buffer_net
+    }
+    lappend port_buffers $buffer_name
+    puts "cts: [llength $terms] late port registers of [$net getName] moved to $buffer_name"
+  }
+  global_connect
+  detailed_placement -max_displacement {30 60}
+  estimate_parasitics -placement
+}
 least_advance ff
 least_advance ss
 write_db $stage_dir/cts_tree.odb
