@@ -222,8 +222,9 @@ on the result.
      - The clock report tables the two groups apart. The SRAM-side trunk was not changed (its
        gates read 16.5 to 18.5 ps). At SS the report judges the least advance against the clock to
        output, reports the greatest, and judges the read data hold margin per macro.
-     - the clock report on route-8's two levels; the read data margin at SS fails on the ECO level
-       (-3.2 ps) and stays open
+     - the clock report on route-8's two levels, where the read data margin at SS failed on the ECO
+       level (-3.2 ps), and on route-9's, where it reads +29.0 ps (base) and +21.3 ps (ECO) after
+       the read steering took SS into account (``runs/signoff_9.rst``)
    * - R26
      - The IR worst point belongs to the tree that the release rebuilds, so a before-and-after at
        one cell compares two trees.

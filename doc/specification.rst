@@ -946,6 +946,21 @@ upper net has no repair step after the tree, so the margin covers the update wit
 The SRAM-side gates sit at their stations, 1 to 8 um from the station buffer, and read 16.5 to
 18.8 ps at typical on route-7 and route-8.
 
+The SDC measures every port budget from the mean register arrival of ``clk``, so the port registers
+must arrive close to it: sign-off and the clock report hold each within 5% of the period (62.5 ps)
+at SS. The gated branches are balanced by the tree builder before the gate buffers go in, and on
+route-9 the directory's 16 ``refill_key`` registers, which drive ``miss_pattern``, shared one leaf
+below a slow net of the directory's gated tree (45 fF and 56 ps of slew at SS) and arrived 63.5 ps
+after the mean on the final database; every other port register lay within 38 ps of it. After the
+tree is built, port registers more than 40 ps after the mean at SS with placement parasitics are
+therefore moved, one group per leaf, onto a buffer of the leaf's size beside them, fed like the
+leaf. A buffer fed like the leaf sees the leaf's input slew and gains little, so while its group
+stays late it is fed one level higher, at most three times. From route-9's placement the
+``refill_key`` group went up to the first net below the directory gate, three more directory
+registers took a buffer of their own, and the farthest port register fell from 50.9 to 36.0 ps at
+the clock-tree stage. Route-9 lost 12.6 ps of this figure between that stage and the final
+database.
+
 
 Resets
 ======

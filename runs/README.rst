@@ -299,20 +299,20 @@ gives cells and macros together.
    * - cts-5a
      - release 1.1 RTL, clock tree with per-macro gates on the group branches (0170f84), clock
        report with placement parasitics
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - macro pins 95.9 ps at TT, read data hold margin -33.9 ps at SS (estimates)
    * - cts-5b, cts-5c
      - station buffers, ``ICGx8DC`` clock gates, read lead 35 to 45 ps; cts-5c with the
        double-width rule and a 76 ps advance target (9d9cb78), tree before repair
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - cts-5c: macro pins 84.2 ps at TT, margin +17.7 ps at SS, advance 76.5 ps (estimates)
    * - route-5
      - clean run of release 1.1 from a fresh clone (34d2a3c), through global and detailed route
@@ -419,6 +419,33 @@ gives cells and macros together.
      - 0
      - 0
      - SIGNOFF PASS on each
+   * - read steering trial
+     - clock-tree stage of 802573a from route-8's placement, clock report on placement parasitics
+     -
+     -
+     -
+     -
+     -
+     - least read data margin at SS 44.2 ps (16.2 ps on route-8's stage)
+   * - route-9, signoff-9, signoff-eco-6
+     - clean run of 802573a (``make -j2 signoff``, both levels, every own check); both sign-off runs
+       and both clock reports failed on the port registers of ``clk`` (63.5 and 65.4 ps at SS), the
+       ECO level also on frozen placement (4 resized cells moved)
+     - +11.5 ps (+13.6 ps ECO)
+     - 0
+     - +9.1 ps (FF; +9.7 ps TT ECO)
+     - 0
+     - 0
+     - 79.8 mW (80.0 ECO); read data margin at SS +29.0 ps (+21.3 ps ECO)
+   * - gate feed trial, port trial
+     - clock-tree stage from route-9's placement with the gate buffers fed like their driver, and of
+       618b4ed; clock report on placement parasitics
+     -
+     -
+     -
+     -
+     -
+     - farthest port register at SS 57.3 ps and 36.0 ps (50.9 ps on route-9's stage)
 
 Records
 =======
@@ -484,3 +511,6 @@ Records
   release runs on both levels, the clock gates before and after, the SRAM advance and read data
   margins, IR, power and cells, the picture ``signoff_8.png``, and the timing excerpts
   ``timing_release_8_base.rst`` and ``timing_release_8_eco.rst``.
+- ``signoff_9.rst``: route-9, the clean run of the read data steering with SS in view, its verdicts
+  on both levels, the read data margins, the port registers of ``clk`` and the directory's clock
+  path, and the trials of the clock-tree stage that followed.

@@ -282,7 +282,9 @@ reconvergence pessimism removal.
 One trial points at the steering. We ran the clock-tree stage again from route-8's ``place.odb``
 with the read registers steered to 45 to 55 ps before the tree at FF in place of 35 to 45 ps
 (``read_lead`` at 55 ps in a copy of ``flow/cts.tcl``), and read the clock report on placement
-parasitics. Macro 11 then took four delay buffers in place of five:
+parasitics. Cache macro 11 then took no delay buffer in place of one. (An earlier version of this
+record said four in place of five: that was the stage's own macro 11, which numbers macros in
+database order and is cache macro 5.)
 
 .. list-table::
    :header-rows: 1

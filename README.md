@@ -21,21 +21,28 @@ for this change alone, and it rebuilds the SRAM clock network. Its clean run rou
 9212ae5) built both levels from an empty build; record and release runs followed on that build
 (`runs/signoff_7.rst`). Power fell from 97.6 to 79.6 mW on the base level against the 82 mW goal.
 
-Release 1.2 (chip-integration hardening) is built but not declared. Its clean run route-8 (commit
+Release 1.2 (chip-integration hardening) is not declared. Its first clean run route-8 (commit
 68af938) keeps release 1.1's RTL, outline, pins and macro placement, and changes four things: the
 synthesis now repeats exactly, the core grid reaches the rows against the macro rows, each register
 tree clock gate gets a buffer beside it, and the clock report holds register and gate pins to 50 ps.
-Both levels give SIGNOFF PASS with `--release` (release-8 at 5bbae42, release-eco-5 at 0d54569),
-but our own clock report fails the ECO level's read data hold margin at SS (`runs/signoff_8.rst`).
+Both its levels give SIGNOFF PASS with `--release` (release-8 at 5bbae42, release-eco-5 at 0d54569),
+but our own clock report fails the ECO level's read data hold margin at SS (-3.2 ps,
+`runs/signoff_8.rst`). The second clean run route-9 (commit 802573a) steers the read data registers
+with their margin at SS in view and raises that margin to +29.0 ps (base) and +21.3 ps (ECO), but
+both levels fail sign-off's port skew: the directory's 16 `refill_key` registers arrive 63.5 and
+65.4 ps after the mean at SS, against 62.5 ps (`runs/signoff_9.rst`). Commit 618b4ed moves late
+port registers higher in the clock tree; it has been built to the clock-tree stage only, where the
+farthest port register reads 36.0 ps (50.9 ps on route-9). The next clean run builds it.
 
 What stays open, in `signoff/pending` and the run records:
 
-- Route-8's read data hold margin at SS is -3.2 ps on the ECO level and +2.7 ps on the base level,
-  at cache macro 11 (release 1.1: +27.0 and +31.7 ps). Sign-off's hold slack on that path is
-  +27.8 and +32.1 ps. The cause has not been separated, and release 1.2 waits for it.
-- On route-8 the port registers of `clk` lie up to 57.5 ps from the mean arrival at SS, 4.6% of
-  the period against the 5% bar (release 1.1: 25.1 ps). The gate buffers add a cell to seven gated
-  branches, which is the likely cause, but this was not analysed further.
+- The port registers of `clk` on route-9, as above (`clock-report:port-registers-clk`). The fix in
+  618b4ed has not been routed in a clean run.
+- The read data margin at SS is +21.3 ps on route-9's ECO level, which lost 28.2 ps of it between
+  the clock-tree stage and the final database (20.5 ps on the base level).
+- Route-9's ECO level fails sign-off's frozen placement on four cells that its ECO resized and
+  legalization moved; the ECO configuration excepts route-8's two such cells, and its list follows
+  each build.
 - Mutant 109 survives the locked bench and is caught by the unit bench `tests/unit/eie_sram_tb.sv`;
   the mutants check passes with 27 of 30 and 18 of 20.
 - Every SRAM timing figure rests on the macro's typical-only view and is an estimate.
@@ -49,33 +56,38 @@ Closed since release 1.1, on route-8 or in trials on release 1.1's files:
   marker, on the LEF of both levels (lef-trial-4 in `runs/lef_trial.rst`). Band 32's earlier miss
   came from the trial's wide guides, not from the LEF.
 - The worst VDD drop falls from 2.58% to 1.56% on the base level (`runs/power_grid_rows.rst`).
-- Synthesis repeats exactly, 78,143 cells in three fresh builds (`runs/synth_repeat.rst`).
+- Synthesis repeats exactly, 78,143 cells in four fresh builds (`runs/synth_repeat.rst`, and
+  route-9).
+- The read data hold margin at SS: +29.0 ps (base) and +21.3 ps (ECO) on route-9, from +2.7 and
+  -3.2 ps on route-8 (`runs/signoff_9.rst`).
 
 ### Thinnest margins
 
 The five thinnest margins of each level on route-8 (record runs record-8 and record-eco-5, and the
 clock report of the clean run), with release 1.1's figures beside them (release runs release-7 and
-release-eco-4, and the clock report on their databases). The last row of each level is the clock
-pin bar, release 1.1's thinnest margin.
+release-eco-4, and the clock report on their databases), and route-9's (the clean run's own
+sign-off runs signoff-9 and signoff-eco-6, and its clock report). The last row of each level is
+the clock pin bar, release 1.1's thinnest margin. The port register figure is also sign-off's
+`port_skew` check.
 
-| Level | Margin | Bar | Release 1.1 | Route-8 |
-|---|---|---|---|---|
-| base | read data hold margin at SS (own) | above 0 | +31.7 ps | +2.7 ps |
-| base | utilization at placement | at most 55% | 54.79% | 54.92% |
-| base | port registers of `clk` from the mean, SS (own) | at most 5% of the period | 2.0% | 4.6% (57.5 ps) |
-| base | worst hold, all modes and corners | above 0 | +10.3 ps (FF) | +5.7 ps (SS) |
-| base | worst setup, all modes and corners | above 0 | +14.0 ps (`func` SS) | +14.3 ps (`func` SS) |
-| base | register and gate clock pins at TT (own) | 60 ps (release 1.1), 50 ps (route-8) | 57.3 ps | 29.1 ps |
-| ECO | read data hold margin at SS (own) | above 0 | +27.0 ps | -3.2 ps, fails |
-| ECO | utilization at placement | at most 55% | 54.79% | 54.92% |
-| ECO | port registers of `clk` from the mean, SS (own) | at most 5% of the period | 2.0% | 4.6% (57.1 ps) |
-| ECO | worst hold, all modes and corners | above 0 | +10.2 ps (FF) | +10.0 ps (TT) |
-| ECO | worst setup, all modes and corners | above 0 | +13.0 ps (`func` SS) | +15.0 ps (`func` SS) |
-| ECO | register and gate clock pins at TT (own) | 60 ps (release 1.1), 50 ps (route-8) | 59.994 ps | 30.1 ps |
+| Level | Margin | Bar | Release 1.1 | Route-8 | Route-9 |
+|---|---|---|---|---|---|
+| base | read data hold margin at SS (own) | above 0 | +31.7 ps | +2.7 ps | +29.0 ps |
+| base | utilization at placement | at most 55% | 54.79% | 54.92% | 54.92% |
+| base | port registers of `clk` from the mean, SS (own) | at most 5% of the period | 2.0% | 4.6% (57.5 ps) | 5.1% (63.5 ps), fails |
+| base | worst hold, all modes and corners | above 0 | +10.3 ps (FF) | +5.7 ps (SS) | +9.1 ps (FF) |
+| base | worst setup, all modes and corners | above 0 | +14.0 ps (`func` SS) | +14.3 ps (`func` SS) | +11.5 ps (`func` SS) |
+| base | register and gate clock pins at TT (own) | 60 ps (release 1.1), 50 ps (route-8) | 57.3 ps | 29.1 ps | 30.7 ps |
+| ECO | read data hold margin at SS (own) | above 0 | +27.0 ps | -3.2 ps, fails | +21.3 ps |
+| ECO | utilization at placement | at most 55% | 54.79% | 54.92% | 54.92% |
+| ECO | port registers of `clk` from the mean, SS (own) | at most 5% of the period | 2.0% | 4.6% (57.1 ps) | 5.2% (65.4 ps), fails |
+| ECO | worst hold, all modes and corners | above 0 | +10.2 ps (FF) | +10.0 ps (TT) | +9.7 ps (TT) |
+| ECO | worst setup, all modes and corners | above 0 | +13.0 ps (`func` SS) | +15.0 ps (`func` SS) | +13.6 ps (`func` SS) |
+| ECO | register and gate clock pins at TT (own) | 60 ps (release 1.1), 50 ps (route-8) | 59.994 ps | 30.1 ps | 31.7 ps |
 
 Release 1.1's thinnest margin was the gate pin (0.006 ps on the ECO level), route-8's is the read
-data margin. Power comes next, 79.6 and 79.9 mW on release 1.1 and 79.8 and 80.0 mW on route-8,
-against the 82 mW goal.
+data margin, and route-9's the port registers. Power comes next, 79.6 and 79.9 mW on release 1.1,
+79.8 and 80.0 mW on route-8 and on route-9, against the 82 mW goal.
 
 ## Targets and results
 
@@ -145,8 +157,9 @@ find one, and each release builds from its commit with `make signoff`.
 | 1.0 | 9945f00 | first signed-off block, both levels | SIGNOFF PASS with `--release` on both levels (base at 5c48948, ECO level at c12c3c6) |
 | 1.1 | f96ff74 | per-macro SRAM clock gating and the rebuilt SRAM clock network | SIGNOFF PASS with `--release` on both levels at f96ff74, on the clean run route-7 of 9212ae5 (`runs/signoff_7.rst`); earlier candidates route-5 (34d2a3c) and route-6 (f2995a1) are in `runs/signoff_5.rst` |
 
-Release 1.2's clean run route-8 (commit 68af938) is not declared. Both its levels give SIGNOFF PASS
-with `--release`, but its ECO level misses our own read data hold margin at SS (above).
+Release 1.2 is not declared. Its clean run route-8 (commit 68af938) gives SIGNOFF PASS with
+`--release` on both levels, but its ECO level misses our own read data hold margin at SS; its clean
+run route-9 (commit 802573a) fails sign-off's port skew on both levels (above).
 
 Release 1.0 needed no input change between 5c48948 and c12c3c6 on the base level. Its later
 commits touch only documents and `runs/signoff.csv`. Release 1.1's commits after 9212ae5 touch
@@ -170,7 +183,7 @@ listed in `flow/README.rst`.
 hand-off reports into `build/reports/base` (`make reports`), among them the timing excerpts of
 `scripts/timing_excerpts.py`. Release 1.1's clean run (route-7, 8 threads a stage,
 `make -j2 signoff`) took 3 h 03 min for both levels, sign-off and own checks included, and
-route-8 3 h 01 min. It stays out of CI. A route session of the routed repair takes about 15 GB beside its 16 GB parent, so on this 48 GB
+route-8 3 h 01 min, route-9 3 h 23 min. It stays out of CI. A route session of the routed repair takes about 15 GB beside its 16 GB parent, so on this 48 GB
 machine nothing else large may run beside it. The kernel stopped one that ran beside two sign-off
 runs (`runs/signoff_4.rst`). `make -j2 signoff` builds the kit-update ECO while the base level is signed off.
 A sign-off run itself reached 11.5 GB on route-8, and one of three sign-off runs side by side was
