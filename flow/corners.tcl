@@ -21,6 +21,24 @@ if {[info exists ::env(STAGE_DIR)]} {
   set stage_dir $build_dir
 }
 
+# Names of the registers that start a path from one of the inputs or end a
+# path to one of the outputs, as a dict of name to 1. A path list lives only
+# until the next search, so each is read at once. Used by the clock-tree
+# stage and the clock report.
+proc port_register_names {inputs outputs} {
+  set names {}
+  foreach search [list [list -from $inputs] [list -to $outputs]] {
+    foreach path [find_timing_paths {*}$search -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+      foreach end {startpoint endpoint} {
+        if {![catch {get_cells -of_objects [get_property $path $end]} cell] && [llength $cell]} {
+          dict set names [get_full_name $cell] 1
+        }
+      }
+    }
+  }
+  return $names
+}
+
 proc open_corners {odb} {
   global platform_dir sdc_file dont_use signal_layers clock_layers
   global slow_libs fast_libs macro_lib

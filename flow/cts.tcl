@@ -633,16 +633,7 @@ dict for {macro lag} [read_lags] {
 set port_late 40e-12
 set port_inputs [get_ports {step_* state_ready fill_* miss_ready}]
 set port_outputs [get_ports {step_ready state_valid state_data* state_last state_stale fill_ready miss_valid miss_pattern*}]
-set port_registers {}
-foreach search [list [list -from $port_inputs] [list -to $port_outputs]] {
-  foreach path [find_timing_paths {*}$search -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
-    foreach end {startpoint endpoint} {
-      if {![catch {get_cells -of_objects [get_property $path $end]} cell] && [llength $cell]} {
-        dict set port_registers [get_full_name $cell] 1
-      }
-    }
-  }
-}
+set port_registers [port_register_names $port_inputs $port_outputs]
 if {![dict size $port_registers]} {
   error "cts: no port registers of clk found"
 }

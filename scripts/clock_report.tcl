@@ -256,17 +256,7 @@ if {[dict get $gate_counts tree] == 0 || [dict get $gate_counts sram] != 2 * [di
 # PORT REGISTERS
 set port_inputs [get_ports {step_* state_ready fill_* miss_ready ahb_*}]
 set port_outputs [get_ports {step_ready state_valid state_data* state_last state_stale fill_ready miss_valid miss_pattern* ahb_hreadyout ahb_hrdata* ahb_hresp}]
-# A path list lives only until the next search, so each is read at once.
-set port_registers {}
-foreach search [list [list -from $port_inputs] [list -to $port_outputs]] {
-  foreach path [find_timing_paths {*}$search -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
-    foreach end {startpoint endpoint} {
-      if {![catch {get_cells -of_objects [get_property $path $end]} cell] && [llength $cell]} {
-        dict set port_registers [get_full_name $cell] 1
-      }
-    }
-  }
-}
+set port_registers [port_register_names $port_inputs $port_outputs]
 
 # REPORT
 set failures {}
