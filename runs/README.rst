@@ -446,6 +446,16 @@ gives cells and macros together.
      -
      -
      - farthest port register at SS 57.3 ps and 36.0 ps (50.9 ps on route-9's stage)
+   * - port-trial-1
+     - base level of 618b4ed from route-9's placement through detailed routing; clock report on the
+       routed database before the routed repair; routed repair and sign-off stopped
+     -
+     -
+     - +8.4 ps (global route)
+     - 0
+     -
+     - farthest port register at SS 38.4 ps (63.7 ps on route-9 at that point); read data margin
+       at SS +35.7 ps
 
 Records
 =======

@@ -200,6 +200,52 @@ fed from ``clknet_0_u_directory.gate.gated_clk``. The three registers on
 their own, and the farthest port register fell to 36.0 ps. The
 read data margins and the SRAM advance are as in route-9.
 
+Routed trial of the port register step
+======================================
+
+Port-trial-1 built the base level of commit 618b4ed through detailed routing: ``make base-signoff``
+in a fresh clone of 618b4ed whose build held a copy of route-9's synthesis, floorplan and placement
+(identical inputs, so only the stages from the clock tree on ran again, at 8 threads). Its
+clock-tree database equals the trial's above byte for byte, and so does the one of 6f1b5fd, which
+only moves the port register search into a procedure that the clock report shares. The clock
+report was read on the routed database before the routed repair (``eco_input.odb``, with the
+flow's extraction at every corner), and on route-9's database at the same point for comparison:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, routed, before the routed repair
+     - route-9 (802573a)
+     - port-trial-1 (618b4ed)
+   * - port registers of ``clk``, farthest from the mean at SS (bar 62.5 ps)
+     - 63.7 ps, fails
+     - 38.4 ps
+   * - read data hold margin at SS (above 0)
+     - +28.9 ps
+     - +35.7 ps
+   * - read data hold margin at FF (above 0)
+     - +82.7 ps
+     - +89.3 ps
+   * - least SRAM advance at FF (bar 70 ps)
+     - 86.8 ps
+     - 82.3 ps
+   * - least and greatest SRAM advance at SS
+     - 177.9 and 203.5 ps
+     - 172.4 and 197.6 ps
+   * - SRAM clock pins at TT, worst (bar 60 ps)
+     - 44.7 ps
+     - 44.4 ps
+   * - register and gate clock pins at TT, worst (bar 50 ps)
+     - 30.7 ps
+     - 28.8 ps
+   * - hold buffers at the clock-tree stage, shift session, global route
+     - 101, 184, 1,371
+     - 100, 184, 1,329
+
+On route-9 the routed repair and fill moved the port figure from 63.7 to 63.5 ps. Port-trial-1's
+routed repair, final stage and sign-off run had not ended when this record was written; they
+were stopped, and the ECO level of 618b4ed was not built.
+
 Timing, power and IR
 ====================
 

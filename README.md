@@ -31,13 +31,15 @@ but our own clock report fails the ECO level's read data hold margin at SS (-3.2
 with their margin at SS in view and raises that margin to +29.0 ps (base) and +21.3 ps (ECO), but
 both levels fail sign-off's port skew: the directory's 16 `refill_key` registers arrive 63.5 and
 65.4 ps after the mean at SS, against 62.5 ps (`runs/signoff_9.rst`). Commit 618b4ed moves late
-port registers higher in the clock tree; it has been built to the clock-tree stage only, where the
-farthest port register reads 36.0 ps (50.9 ps on route-9). The next clean run builds it.
+port registers higher in the clock tree. Its base level was built through detailed routing in
+port-trial-1 on route-9's placement, where the farthest port register reads 38.4 ps before the
+routed repair (route-9: 63.7 ps at that point) and the read data margin at SS +35.7 ps; its routed
+repair, sign-off and ECO level were not run. The next clean run builds it.
 
 What stays open, in `signoff/pending` and the run records:
 
 - The port registers of `clk` on route-9, as above (`clock-report:port-registers-clk`). The fix in
-  618b4ed has not been routed in a clean run.
+  618b4ed has not been built in a clean run or signed off.
 - The read data margin at SS is +21.3 ps on route-9's ECO level, which lost 28.2 ps of it between
   the clock-tree stage and the final database (20.5 ps on the base level).
 - Route-9's ECO level fails sign-off's frozen placement on four cells that its ECO resized and
