@@ -447,15 +447,15 @@ gives cells and macros together.
      -
      - farthest port register at SS 57.3 ps and 36.0 ps (50.9 ps on route-9's stage)
    * - port-trial-1
-     - base level of 618b4ed from route-9's placement through detailed routing; clock report on the
-       routed database before the routed repair; routed repair and sign-off stopped
-     -
-     -
-     - +8.4 ps (global route)
+     - base level of 618b4ed from route-9's placement to the final database and its sign-off run
+       (SIGNOFF FAIL, 27 passed, failed: slack, one hold endpoint at SS)
+     - +8.1 ps
+     - 0
+     - -1.25 ps (SS)
      - 0
      -
-     - farthest port register at SS 38.4 ps (63.7 ps on route-9 at that point); read data margin
-       at SS +35.7 ps
+     - farthest port register at SS 38.3 ps (63.5 ps on route-9); read data margin at SS +34.8 ps;
+       79.8 mW
 
 Records
 =======

@@ -242,8 +242,17 @@ flow's extraction at every corner), and on route-9's database at the same point 
      - 101, 184, 1,371
      - 100, 184, 1,329
 
-On route-9 the routed repair and fill moved the port figure from 63.7 to 63.5 ps. Port-trial-1's
-routed repair, final stage and sign-off run had not ended when this record was written; they
+On route-9 the routed repair and fill moved the port figure from 63.7 to 63.5 ps. On port-trial-1's
+final database the clock report (flow extraction at every corner, TT included, since its sign-off
+run had not ended) passes every item: port registers of ``clk`` 38.3 ps (3.1%), read data margin
++34.8 ps at SS and +88.5 ps at FF, least SRAM advance 82.2 ps at FF and 172.0 ps at SS (greatest
+197.8 ps), SRAM clock pins 44.2 ps and register and gate pins 28.8 ps at TT. Its sign-off run (in the trial, ``../shared``
+absent, so ``lock`` not applicable) gave SIGNOFF FAIL with 27 passed: ``clocks`` passed 16 of 16,
+port skew included, and ``slack`` failed on one hold endpoint at SS, ``fill_data[15]`` to
+``u_sequencer.u_fill.beat_data[15]``, by 1.25 ps in ``func`` and ``shift``. The flow's own final
+report already showed hold misses, -3.4 ps at SS and -0.8 ps at FF, so the routed repair left
+them; on route-9 it ended at +15.3 and +8.4 ps. This was not analysed further. Setup +8.1 ps, power
+79.817 mW, SLVT 11.46%, utilization 54.92% at placement. The own checks after the sign-off run
 were stopped, and the ECO level of 618b4ed was not built.
 
 Timing, power and IR

@@ -32,14 +32,18 @@ with their margin at SS in view and raises that margin to +29.0 ps (base) and +2
 both levels fail sign-off's port skew: the directory's 16 `refill_key` registers arrive 63.5 and
 65.4 ps after the mean at SS, against 62.5 ps (`runs/signoff_9.rst`). Commit 618b4ed moves late
 port registers higher in the clock tree. Its base level was built through detailed routing in
-port-trial-1 on route-9's placement, where the farthest port register reads 38.4 ps before the
-routed repair (route-9: 63.7 ps at that point) and the read data margin at SS +35.7 ps; its routed
-repair, sign-off and ECO level were not run. The next clean run builds it.
+port-trial-1 on route-9's placement. There the farthest port register reads 38.3 ps on the final
+database (route-9: 63.5 ps) and sign-off's clocks check passes, but the routed repair left one hold
+miss at SS (`fill_data[15]`, -1.25 ps in sign-off), which fails sign-off's slack check. The ECO
+level of 618b4ed was not built. The next clean run builds it once that hold miss is understood.
 
 What stays open, in `signoff/pending` and the run records:
 
 - The port registers of `clk` on route-9, as above (`clock-report:port-registers-clk`). The fix in
   618b4ed has not been built in a clean run or signed off.
+- Port-trial-1's hold miss at SS on `fill_data[15]` to `u_sequencer.u_fill.beat_data[15]`
+  (-1.25 ps in sign-off; the flow's own final report read -3.4 ps at SS and -0.8 ps at FF), not
+  analysed.
 - The read data margin at SS is +21.3 ps on route-9's ECO level, which lost 28.2 ps of it between
   the clock-tree stage and the final database (20.5 ps on the base level).
 - Route-9's ECO level fails sign-off's frozen placement on four cells that its ECO resized and
