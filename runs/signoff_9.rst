@@ -251,7 +251,11 @@ absent, so ``lock`` not applicable) gave SIGNOFF FAIL with 27 passed: ``clocks``
 port skew included, and ``slack`` failed on one hold endpoint at SS, ``fill_data[15]`` to
 ``u_sequencer.u_fill.beat_data[15]``, by 1.25 ps in ``func`` and ``shift``. The flow's own final
 report already showed hold misses, -3.4 ps at SS and -0.8 ps at FF, so the routed repair left
-them; on route-9 it ended at +15.3 and +8.4 ps. This was not analysed further. Setup +8.1 ps, power
+them; on route-9 it ended at +15.3 and +8.4 ps. In sign-off's path at SS the input delay (0 at
+``-min``) counts from the reference register that the SDC takes at the mean arrival,
+``u_regfile.sources[5][23]``, whose clock arrives at 331.3 ps; the data then passes one input
+buffer (40.4 ps) and reaches ``beat_data[15]``, whose clock arrives at 380.3 ps, 8 ps of
+uncertainty and 0.9 ps of hold time later. This was not analysed further. Setup +8.1 ps, power
 79.817 mW, SLVT 11.46%, utilization 54.92% at placement. The own checks after the sign-off run
 were stopped, and the ECO level of 618b4ed was not built.
 
