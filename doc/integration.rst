@@ -505,11 +505,12 @@ What follows is what the scripts do, read from them.
   reroutes only the nets that changed, the nets of cells beside them, and any net on whose pin the
   router reports no access point. Where that route leaves markers, the nets that the markers name
   are routed again on their kept guides, and as a last resort every signal net is. The repair runs
-  in two passes, each in a session of its own; the second repairs what the extraction of the
-  first pass's result reads.
+  in passes, each in a session of its own; each pass after the first repairs what the extraction
+  of the previous pass's result reads. Two passes always run, and up to two more while that
+  extraction reads hold under 5 ps or setup under 0.
 - The outline, the macro placement, the pins and their order do not change. Resized cells that
-  legalization moved are listed in ``eco_moved_cells.txt`` in the stage's reports folder (the
-  second pass's in its ``eco_2`` subfolder).
+  legalization moved are listed in ``eco_moved_cells.txt`` in the stage's reports folder (pass N's,
+  from the second on, in its ``eco_N`` subfolder).
 - Its views are built by ``make kit-eco-views`` into ``build/eco/views``, with the same names and
   contents as the base level's.
 - Integration should take the clock arrival, port budgets and IR drop of the ECO level from its own

@@ -50,12 +50,11 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 # The routed database is extracted in a session of its own, because
 # extraction drops the detailed router's patches from the wires in memory.
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,flow/eco_parasitics.tcl flow/eco.tcl flow/eco_2.tcl flow/eco_route.tcl flow/macro_clock_guides.tcl flow/extract.tcl $(BACKEND_INPUTS) $(FLOW_DIR)/route.odb)
+	$(call stamp,flow/eco_parasitics.tcl flow/eco.tcl flow/eco_passes.sh flow/eco_route.tcl flow/macro_clock_guides.tcl flow/extract.tcl $(BACKEND_INPUTS) $(FLOW_DIR)/route.odb)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 	$(call run_backend,eco_parasitics)
-	$(call run_backend,eco)
-	$(call run_backend,eco_2)
+	flow/eco_passes.sh $(FLOW_DIR) $(OPENROAD_BACKEND)
 
 # FILL, CHECKS AND GDS
 $(FLOW_DIR)/final.hash: $(FLOW_DIR)/eco.odb FORCE

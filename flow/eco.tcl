@@ -9,24 +9,30 @@ if {[info exists ::env(KIT_DIR)]} {
 # that start there.
 set ::SIGNOFF_MODE shift
 # PASSES
-# The repair runs twice, each time in a session of its own. The first pass
-# starts from the extracted routed database. Rerouting moves nets that the
-# repair did not change (on route-3 a marker reroute of 2,375 nets left hold
-# at -0.3 ps on an SRAM read register), so the second pass repairs what the
-# extraction of the first pass's result reads and writes eco.odb. A second
+# The repair runs in passes, each in a session of its own, and
+# flow/eco_passes.sh starts them (ECO_PASS). Pass 1 starts from the
+# extracted routed database (eco_input) and writes eco_1; pass N reads the
+# extraction of pass N-1's result and writes eco_N, its reports in
+# reports/eco_N. Rerouting moves nets that the repair did not change: on
+# route-3 a marker reroute of 2,375 nets left hold at -0.3 ps on an SRAM
+# read register, and on port-trial-1 the nets of cells beside the second
+# pass's hold buffers were routed again, so that fill_data[15]'s input
+# buffer net fell from 19.3 to 14.3 fF and its hold at SS from +13.7 to
+# -3.4 ps, on a net that the repair had judged on its old extraction. Each
+# pass therefore repairs what the extraction of the previous one reads. A
 # pass that changes no cell routes nothing.
-if {![info exists eco_pass]} {
-  set eco_pass 1
+if {![info exists ::env(ECO_PASS)] || ![string is integer -strict $::env(ECO_PASS)] || $::env(ECO_PASS) < 1} {
+  error "eco: ECO_PASS must name the pass, 1 or more"
 }
+set eco_pass $::env(ECO_PASS)
 if {$eco_pass == 1} {
   set eco_in eco_input
-  set eco_out eco_1
   set reports $stage_dir/reports
 } else {
-  set eco_in eco_1
-  set eco_out eco
-  set reports $stage_dir/reports/eco_2
+  set eco_in eco_[expr {$eco_pass - 1}]
+  set reports $stage_dir/reports/eco_$eco_pass
 }
+set eco_out eco_$eco_pass
 open_corners $stage_dir/$eco_in.odb
 set block [ord::get_db_block]
 file mkdir $reports

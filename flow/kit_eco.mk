@@ -24,12 +24,11 @@ $(ECO_DIR)/route.odb: $(ECO_DIR)/start.hash
 
 # ROUTED REPAIR
 $(ECO_DIR)/eco.hash: $(ECO_DIR)/route.odb FORCE
-	$(call stamp,flow/eco_parasitics.tcl flow/eco.tcl flow/eco_2.tcl flow/eco_route.tcl flow/macro_clock_guides.tcl flow/extract.tcl flow/kit.tcl $(BACKEND_INPUTS) $(ECO_DIR)/route.odb)
+	$(call stamp,flow/eco_parasitics.tcl flow/eco.tcl flow/eco_passes.sh flow/eco_route.tcl flow/macro_clock_guides.tcl flow/extract.tcl flow/kit.tcl $(BACKEND_INPUTS) $(ECO_DIR)/route.odb)
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.hash
 	$(call run_eco_stage,eco_parasitics)
-	$(call run_eco_stage,eco)
-	$(call run_eco_stage,eco_2)
+	$(ECO_STAGE) flow/eco_passes.sh $(ECO_DIR) $(OPENROAD_BACKEND)
 
 # FILL, CHECKS AND GDS
 $(ECO_DIR)/final.hash: $(ECO_DIR)/eco.odb FORCE
