@@ -456,6 +456,16 @@ gives cells and macros together.
      -
      - farthest port register at SS 38.3 ps (63.5 ps on route-9); read data margin at SS +34.8 ps;
        79.8 mW
+   * - pass-trial-1
+     - a third pass of the routed repair (1e381ba's ``flow/eco.tcl``, ``ECO_PASS=3``) on
+       port-trial-1's second-pass database and its extraction; flow's extraction of its result
+     - +15.4 ps
+     - 0
+     - +10.0 ps (FF), +12.6 ps (SS)
+     - 0
+     -
+     - 5 cells added (the hold repair reports 4 hold buffers, from -2.9 ps on
+       ``beat_data[15]``), 3 Vt swaps, 82 nets routed again, 0 markers after one route round
 
 Records
 =======
