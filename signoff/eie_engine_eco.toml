@@ -22,10 +22,10 @@ lib = ["build/kit/lib/*_FF_*.lib*"]
 rcx = "build/kit/rcx_patterns.rules"
 
 [frozen]
-# On route-8 the first repair pass resized _082797_ (AO21) and fanout2432 (BUFx3), and legalization
-# moved them 0.108 and 0.702 um along their rows (eco_moved_cells.txt). No other cell moved. Fill
-# cells, removed before the repair and inserted again after it, match no change.
+# On route-10 (as on route-8) the repair resized _082797_ (AO21), in its second pass, and
+# legalization moved it along its row (eco_moved_cells.txt in reports/eco_2). No other cell moved.
+# Fill cells, removed before the repair and inserted again after it, match no change.
 start = "build/flow/final.odb"
 keep = ["pins", "pin_order", "outline", "logic", "placement"]
-except = ["_082797_", "fanout2432"]
+except = ["_082797_"]
 reason = "resized by the ECO's repair and moved by legalization within their rows"
