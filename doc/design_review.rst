@@ -212,8 +212,9 @@ on the result.
      - serious
      - The notes name the release their views belong to and give that release's mean arrivals,
        port-register spread per corner, worked example and IR per rail, from its release runs.
-     - ``doc/integration.rst`` at release 1.1's figures (release-7, release-eco-4), checked
-       against the clock report on route-7's final databases
+     - ``doc/integration.rst`` at release 1.2's figures (release-10, release-eco-7), checked
+       against the clock report on route-10's final databases (``runs/signoff_10.rst``); release
+       1.1's figures before it were release-7's and release-eco-4's
    * - R25
      - The 50 ps bar for clock-gate pins covers 44 SRAM-side gates that the named fix does not
        reach, and their trunk sets the macro edges. An SS advance past the macro's 196 ps clock to
@@ -223,15 +224,18 @@ on the result.
        gates read 16.5 to 18.5 ps). At SS the report judges the least advance against the clock to
        output, reports the greatest, and judges the read data hold margin per macro.
      - the clock report on route-8's two levels, where the read data margin at SS failed on the ECO
-       level (-3.2 ps), and on route-9's, where it reads +29.0 ps (base) and +21.3 ps (ECO) after
-       the read steering took SS into account (``runs/signoff_9.rst``)
+       level (-3.2 ps), on route-9's, where it reads +29.0 ps (base) and +21.3 ps (ECO) after
+       the read steering took SS into account (``runs/signoff_9.rst``), and on route-10's, release
+       1.2: +34.8 and +29.0 ps at SS, +88.5 and +85.1 ps at FF, least advance at SS 170.0 and
+       171.3 ps, SRAM-side gates at most 18.3 and 18.5 ps (``runs/signoff_10.rst``)
    * - R26
      - The IR worst point belongs to the tree that the release rebuilds, so a before-and-after at
        one cell compares two trees.
      - moderate
      - Route-7's drop was analysed first: the VDD rails against both macro rows had no strap via
        between the channels. The grid was fixed there and read again on route-7 and on route-8.
-     - ``runs/power_grid_rows.rst`` and route-8's sign-off IR figures
+     - ``runs/power_grid_rows.rst`` and the sign-off IR figures of route-8 and of route-10
+       (release 1.2: VDD 1.56%, VSS 1.30% on both levels)
    * - R27
      - A repeat build through the stage cache is identical by construction and cannot say why
        route-5 synthesized to other cells than route-7.
@@ -240,4 +244,4 @@ on the result.
        run to run. The canonical design is sorted before the main synthesis, and the synthesis hash
        holds the tool version and scripts.
      - ``runs/synth_repeat.rst``: two fresh clones and route-8's clean run gave the same netlist
-       byte for byte, 78,143 cells
+       byte for byte, 78,143 cells, and so did route-9 and route-10

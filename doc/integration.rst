@@ -9,12 +9,12 @@ section Floorplan) and does not change through the kit-update ECO. The block is 
 west edge toward the I/O front end, its north edge toward the netlist unit and its south edge
 toward the AHB fabric.
 
-The delivered views are those of release 1.1 (commit f96ff74, clean run route-7), and the figures
-below are its release runs' (release-7 for the base level, release-eco-4 for the ECO level) unless
-a row names another. Releases 1.0 and 1.1 share the outline, the pins and the macro placement
-(``scripts/check_frozen.tcl`` compares them with release 1.0's final database), and their LEF
-abstracts are the same file. The clock arrivals and the IR drop of the two releases differ, and a
-chip built on release 1.0's figures must take these instead.
+The delivered views are those of release 1.2 (commit d405326, clean run route-10), and the figures
+below are its release runs' (release-10 for the base level, release-eco-7 for the ECO level) unless
+a row names another. Releases 1.0, 1.1 and 1.2 share the outline, the pins and the macro placement
+(``scripts/check_frozen.tcl`` compares them with release 1.0's final database). Release 1.2's LEF
+abstract is release 1.1's byte for byte on both levels. The clock arrivals and the IR drop of the
+releases differ, and a chip built on an earlier release's figures must take these instead.
 
 
 Instantiation
@@ -117,33 +117,36 @@ the sign-off run.
      - Port registers, farthest from the mean
    * - ``clk``
      - SS
-     - 349.5 ps
-     - 25.1 ps (520 registers)
+     - 358.2 ps
+     - 38.2 ps (519 registers)
    * - ``clk``
      - TT
-     - 258.8 ps
-     - 17.7 ps
+     - 265.5 ps
+     - 23.4 ps
    * - ``clk``
      - FF
-     - 208.1 ps
-     - 13.4 ps
+     - 214.2 ps
+     - 15.1 ps
    * - ``hclk``
      - SS
-     - 117.2 ps
-     - 3.0 ps (79 registers)
+     - 153.8 ps
+     - 2.4 ps (79 registers)
    * - ``hclk``
      - TT
-     - 91.2 ps
-     - 2.9 ps
+     - 122.8 ps
+     - 2.1 ps
    * - ``hclk``
      - FF
-     - 76.8 ps
-     - 2.9 ps
+     - 105.9 ps
+     - 2.0 ps
 
-All of them are figures of release 1.1's base level (route-7). The clock report read them on
-``final.odb`` with the flow's extraction at SS and FF and with release-7's TT parasitics, and
-sign-off's release run release-7 gave the same mean arrivals. Release 1.0's were 408.5 ps at SS
-and 237.8 ps at FF, so a chip register timed to them would be 59 ps off at SS and 30 ps at FF. The SRAM clock pins are clocked ahead of the registers on a trunk
+All of them are figures of release 1.2's base level (route-10). The clock report read them on
+``final.odb`` with the flow's extraction at SS and FF and with the clean run's TT parasitics, and
+sign-off's release run release-10 gave the same mean arrivals and port register spreads (its
+``port_skew`` items count 520 port registers of ``clk`` and 84 of ``hclk``). Release 1.1's mean
+``clk`` arrivals were 349.5 ps at SS and 208.1 ps at FF, and release 1.0's 408.5 and 237.8 ps, so
+a chip register timed to release 1.1 would be 9 ps off at SS and 6 ps at FF. The ECO level's own
+figures are in its section below. The SRAM clock pins are clocked ahead of the registers on a trunk
 of their own (specification, section SRAM clock advance) and do not count into the mean.
 
 
@@ -178,9 +181,9 @@ of its clock in the table above, not from the clock pin. An input must be stable
 within its delay after the clock edge reaches the mean register, and an output is stable at the
 pin its delay before the next edge reaches the mean register. With the chip's own registers on a
 link clocked at the block's mean arrival, the chip therefore has exactly the delay below for its
-side of the path. At SS an input of the step link must arrive within ``350 + 600 = 950 ps`` of
+side of the path. At SS an input of the step link must arrive within ``358 + 600 = 958 ps`` of
 the clock edge at the ``clk`` port, and a state output is valid at the pin at most
-``1,250 + 350 - 650 = 950 ps`` after that edge (release 1.1's mean arrival of 349.5 ps, rounded).
+``1,250 + 358 - 650 = 958 ps`` after that edge (release 1.2's mean arrival of 358.2 ps, rounded).
 
 The minimum delays are 0 on every port. A chip register that launches into the block must
 therefore not be clocked earlier than the block's mean arrival by more than its own clock to
@@ -272,18 +275,20 @@ and 2.5 mW added for each of the 22 SRAMs.
      - Share used
      - Place
    * - ``VDD``
-     - 18.1 mV, 2.58%
-     - 86%
-     - ``delaybuf_12_clk``, in the row under the north macro row
+     - 10.9 mV, 1.56%
+     - 52%
+     - the pin of ``u_scratch.g_macro[5].u_sram.macro`` at (264.6, 138.2) um; the worst
+       standard-cell terminal reads 0.93% at (229.3, 128.2) um
    * - ``VSS``
      - 9.1 mV, 1.30%
      - 43%
-     - ``u_scratch.g_macro[3].u_sram.macro``
+     - ``u_scratch.g_macro[3].u_sram.macro`` at (264.6, 91.9) um
 
-Both rows are figures of release-7 (release 1.1's base level), with 79.6 mW in all at the typical
-corner, or about 114 mA on each rail. The ECO level read 2.60% and 1.30% (release-eco-4). The VDD
-point lies on a rail that the grid fed only from the channels between the macros, and the grid has
-been changed for the next release (run record Power grid at the macro rows). The chip's drop from its supply down to the block's M9 pins adds to the block's own, so the
+Both rows are figures of release-10 (release 1.2's base level), with 79.8 mW in all at the typical
+corner, or about 114 mA on each rail. The ECO level read 1.56% and 1.30% at the same points
+(release-eco-7). Release 1.1's VDD drop was 2.58%, on a rail under the north macro row that the
+grid fed only from the channels between the macros; the grid reaches those rows since release 1.2
+(run record Power grid at the macro rows). The chip's drop from its supply down to the block's M9 pins adds to the block's own, so the
 chip budget for that path must leave room for the block's 3%.
 
 
@@ -419,8 +424,9 @@ loaded, because with more than one loaded the fast model takes the slow clock-to
 folder of its whole sign-off run into ``build/reports/NAME``. The defaults are ``base`` and
 ``build/signoff/full``. The target fails when any expected report is missing. It also writes
 ``timing_excerpts.rst`` there (``scripts/timing_excerpts.py``): for every mode and corner, the worst
-setup and hold path, the ten worst endpoints and the worst slack of each path group. Release 1.1's
-are committed as ``runs/timing_release_7_base.rst`` and ``runs/timing_release_7_eco.rst``.
+setup and hold path, the ten worst endpoints and the worst slack of each path group. Release 1.2's
+are committed as ``runs/timing_release_10_base.rst`` and ``runs/timing_release_10_eco.rst``, and
+release 1.1's as ``runs/timing_release_7_base.rst`` and ``runs/timing_release_7_eco.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +456,9 @@ Limits of the views
 - Static IR drop uses a fixed 2.5 mW for each SRAM, not a characterized current.
 - Sign-off's DRC deck judges a sample of the die's 532 windows of 10 um: 107 of them in each
   release run, drawn by sign-off with its default seed (the clips are ``drc/windowN.gds`` of that
-  run's folder). The 107 windows of release 1.1's base release run release-7 are listed with their
-  coordinates in ``runs/drc_windows_release_7.txt`` (``scripts/drc_windows.py``, which takes each
+  run's folder). The 107 windows of release 1.2's base release run release-10 are listed with their
+  coordinates in ``runs/drc_windows_release_10.txt``, and release-7's (release 1.1) in
+  ``runs/drc_windows_release_7.txt`` (``scripts/drc_windows.py``, which takes each
   clip's vias as its window); the other 425 windows were not judged. ASAP7 has no LVS deck, so LVS traced the
   GDS's metal to the cells' pins without extracting devices.
 - The cell area behind the outline is the figure measured at RTL freeze. The outline does not change
@@ -464,9 +471,22 @@ Floorplan.
 Differences of the ECO level
 ============================
 
-Release 1.1's ECO level was built from the base level's final database of route-7 and signed off
-(release-eco-4 at commit f96ff74: SIGNOFF PASS with ``--release``). Its own figures, which
+Release 1.2's ECO level was built from the base level's final database of route-10 and signed off
+(release-eco-7 at commit d405326: SIGNOFF PASS with ``--release``). Its own figures, which
 integration should use for this level, are:
+
+- setup slack +15.1 ps at SS, +159.4 ps at TT, +232.7 ps at FF in ``func``; hold +13.1 ps at SS,
+  +11.9 ps at TT, +10.1 ps at FF, in both modes; TNS 0;
+- mean ``clk`` arrival 364.7 ps at SS, 270.1 ps at TT, 217.7 ps at FF, and ``hclk`` 158.3, 126.5
+  and 109.2 ps (3 to 7 ps later than the base's), with the port registers at most 39.2 ps (SS),
+  23.9 ps (TT) and 15.3 ps (FF) from the ``clk`` mean and 2.4 ps from the ``hclk`` mean;
+- clock-pin slew at typical at most 30.0 ps on registers and 18.5 ps on clock gates; SRAM clock
+  pins at most 44.5 ps;
+- static IR drop 1.56% on VDD and 1.30% on VSS, 80.0 mW at the typical corner;
+- no start buffer, then 14 cells added, 118 Vt swaps and one cell resized (``_082797_``, moved by
+  legalization) over two passes; 450 nets routed again; no banned cell before or after.
+
+Release 1.1's ECO level (release-eco-4 at commit f96ff74, built on route-7) read:
 
 - setup slack +13.0 ps at SS, +154.6 ps at TT, +230.9 ps at FF in ``func``; hold +18.6 ps at SS,
   +15.0 ps at TT, +10.2 ps at FF, in both modes; TNS 0;

@@ -466,6 +466,27 @@ gives cells and macros together.
      -
      - 5 cells added (the hold repair reports 4 hold buffers, from -2.9 ps on
        ``beat_data[15]``), 3 Vt swaps, 82 nets routed again, 0 markers after one route round
+   * - route-10, signoff-10, signoff-eco-7
+     - clean run of 1e381ba (``make -j2 signoff``, both levels, every own check); base SIGNOFF PASS
+       (record 18 of 18), ECO SIGNOFF FAIL on frozen (an excepted cell that did not move); every own
+       check passes on both levels; three repair passes on the base level, two on the ECO level
+     - +14.9 ps (+15.1 ps ECO)
+     - 0
+     - +10.0 ps (FF; +10.1 ps FF ECO)
+     - 0
+     - 0
+     - 79.8 mW (80.0 ECO); port registers of ``clk`` 38.2 ps (39.2 ECO); read data margin at SS
+       +34.8 ps (+29.0 ECO)
+   * - record-10, record-eco-7, release-10a, release-10, release-eco-7
+     - sign-off runs on route-10's build: ``--record`` at 89593bd (base) and dd86038 (ECO),
+       ``--release`` at dd86038 (base, release-10a) and at d405326 (both levels)
+     - as route-10
+     - 0
+     - as route-10
+     - 0
+     - 0
+     - all five SIGNOFF PASS; release-10 29 passed and release-eco-7 30 passed, nothing open:
+       release 1.2 is d405326
 
 Records
 =======
@@ -534,3 +555,8 @@ Records
 - ``signoff_9.rst``: route-9, the clean run of the read data steering with SS in view, its verdicts
   on both levels, the read data margins, the port registers of ``clk`` and the directory's clock
   path, and the trials of the clock-tree stage that followed.
+- ``signoff_10.rst``: route-10, the clean run of release 1.2, the routed repair in passes and the
+  hold miss that it mends, its sign-off, record and release runs on both levels, the clock, timing,
+  power and IR figures, the picture ``signoff_10.png``, the timing excerpts
+  ``timing_release_10_base.rst`` and ``timing_release_10_eco.rst``, and the DRC windows of
+  release-10 in ``drc_windows_release_10.txt``.
