@@ -19,6 +19,7 @@
     "rtl/eie_refill_writer.sv",
     "rtl/eie_sequencer.sv",
     "rtl/eie_scratch.sv",
+    "rtl/eie_revision.sv",
     "rtl/eie_ahb_slave.sv",
     "rtl/eie_ahb_registers.sv",
     "rtl/eie_ahb.sv",

@@ -235,7 +235,8 @@ Responses
 The response of an access is decided by these rules, in order:
 
 1. ``ahb_hsize`` is not ``3'b010`` or ``ahb_haddr[1:0]`` is not 0: ERROR.
-2. The offset is ``ID``: a read gets OKAY with ``0x45494501``, a write gets ERROR.
+2. The offset is ``ID``: a read gets OKAY with ``0x45494501`` (``0x45494502`` after the first metal
+   revision), a write gets ERROR.
 3. The slave sees the core in reset: ERROR.
 4. The offset is not in the register map: ERROR.
 5. A write to a read-only register: ERROR. A read of a write-only register: OKAY, reads 0.
@@ -259,7 +260,7 @@ core reset, and an AHB reset changes no register.
 ========================  ======================  ======  ======================================
 Offset                    Name                    Access  Summary
 ========================  ======================  ======  ======================================
-``0x0000``                ``ID``                  RO      ``0x45494501``
+``0x0000``                ``ID``                  RO      identity and layout revision
 ``0x0004``                ``CONTROL``             RW      miss enable
 ``0x0008``                ``STATUS``              RO      engine status
 ``0x000C``                ``COMMAND``             WO      clear rejected entries, clear counters
@@ -291,10 +292,16 @@ Every other offset in ``0x0000`` to ``0x1FFC`` is not in the map: ``0x0028``, ``
      - Reset
      - Meaning
    * - ``ID``
-     - 31:0
+     - 31:8
      - ``ID``
-     - ``0x45494501``
+     - ``0x454945``
      - constant, also served while the core is in reset
+   * - ``ID``
+     - 7:0
+     - ``REVISION``
+     - ``0x01``
+     - layout revision, ``0x01`` on the base layers; a metal revision changes it in metal alone
+       (specification, section ECO readiness)
    * - ``CONTROL``
      - 0
      - ``MISS_ENABLE``

@@ -1026,7 +1026,8 @@ The design has full scan. Chains hold at most 600 flops and stay within one cloc
 lockup latch is needed. There are 32 chains: 31 on ``clk`` and one, chain 31, on ``hclk``. The flow
 swaps and stitches the flops by location. The RTL carries only the ports and ties ``scan_out`` low.
 ASAP7's scan flop has only a QN output, so the chains invert, and a chain's output is its input
-inverted once per flop.
+inverted once per flop. The 48 flops of the spare pool (section ECO readiness) are outside the
+chains.
 
 The ``clk`` chains are balanced to the core flop count divided by 31. 31 chains of 600 give room for
 18,600 core flops, and the first synthesis has about 10,600 flops in all. The hclk domain holds a
@@ -1117,3 +1118,76 @@ on the base level (run signoff-4). On the updated kit the flow's extraction read
 the 60 ps limit. A larger leaf driver reached only 57.9 ps, because the wire's own RC dominates. On
 that placement four registers qualify. Every other cell stays locked while the new buffers are
 legalized, and the repair's route rounds route their nets.
+
+
+ECO readiness
+=============
+
+A late fix reaches the block in metal alone. The layout holds a pool of spare modules, and the
+layout revision byte of ``ID`` sits on tie cells that a metal change can swap. The metal-only
+ECO level, the third level of the block, proves the path with the change that every metal
+revision carries, the revision byte from ``0x01`` to ``0x02``.
+
+Layout revision
+---------------
+
+Bits 7:0 of ``ID`` are the layout revision. They come from ``eie_revision``, a module that
+synthesis keeps as its own hierarchy, so that the constant is not folded into the read-data logic.
+The RTL holds a plain constant and no kit cell, because the bench builds the RTL with the
+behavioural models only. This is an RTL change after freeze. Its reason is finding R28 of the
+release 1.3 plan review (Design review, section Release 1.3 plan), and ``ID`` still reads
+``0x45494501`` on the base layers.
+
+At placement the flow takes out the module's tie and buffer cells before the tie repair, which
+would replace them with ties of generated names. After the repair each bit gets its own pair of
+one ``TIEHIx1`` and one ``TIELOx1`` (``layout_revision_hi_N`` and ``layout_revision_lo_N``),
+fixed and dont_touch, beside the read-data cell that the bit feeds. Net ``layout_revision_N`` is
+on the tie that gives the bit's value, and the other tie's output is open. A metal revision moves
+the net to the other tie of its pair. The change list of revision ``0x02`` is
+``eco/revision_02.changes``: bit 0 goes to its TIELO and bit 1 to its TIEHI.
+
+Spare pool
+----------
+
+The pool is made at placement, after scan stitching, global placement and the tie repair, so
+that neither the scan stage nor the tie repair sees it. A module stands at the centre of each
+cell of a grid of 6 columns by 4 rows over the core (cells of 45.0 x 45.0 um), or at the nearest
+free stretch of row where a macro covers that centre. Its cells are placed side by side in one
+row, fixed, before detailed placement. Inputs are tied through the module's own ``TIEHIx1`` and
+``TIELOx1``, and outputs stay open. The grid keeps every register within 40 um of a module.
+
+========================  ======  ========================================================================
+Cell                      Count   Reason
+========================  ======  ========================================================================
+``SDFHx1``                2       the design's own flop, so a new register can join a chain later
+``ICGx2``                 1       the smallest clock gate that the updated kit keeps (``ICGx1`` is banned)
+``NAND2x1``               2       any small function, with the NOR gates
+``NOR2x1``                2
+``XOR2x2``                1       compares and parity, the smallest XOR that the flow allows
+``AO22x1``                1       a two-way select in one cell
+``OA22x2``                1       its dual
+``INVx2``                 2       polarity fixes
+``BUFx4``                 2       a long net or a hold delay
+``TIEHIx1``, ``TIELOx1``  1 each  the module's inputs
+========================  ======  ========================================================================
+
+Every cell is LVT, the flavour of the design's flops and most of its logic. None is SLVT, so the
+pool stays out of the SLVT share, and none is a master that the updated kit bans. A module takes
+2.20 um2, the pool of 24 modules 52.8 um2. Gates and ties are dont_touch. The flops are not,
+because a dont_touch flop stops the tree builder (ODB-0370), but they are fixed like the rest.
+Names follow ``spare_ROW_COLUMN_KIND_INDEX``, and every check that counts flops, chains or clock
+pins leaves the pool out by that exact pattern.
+
+Metal-only ECO
+--------------
+
+The third level, ``eie_engine_metal``, starts from the kit-update ECO level's final database, the
+one that goes to the chip, and works on the updated kit. ``eco/revision_02.patch`` changes the
+revision constant in a copy of the RTL and the bench's expected ``ID`` in a copy of the bench,
+and nothing else. The level has its own design description naming the copies, and the patched
+RTL is synthesized with its own configuration.
+
+The changed nets are routed in a scratch session read from DEF, with every other net held as
+special wiring, and their wiring is copied into the database. Cells, fill and every other net's
+wiring stay as they are, and a comparison of both databases' wiring lists any other net that
+moved. The level's sign-off keeps the base layers, pins, pin order and outline of its start.

@@ -10,12 +10,22 @@ file mkdir $reports
 # FILL
 # Every row is filled, and each gap takes the filler of its neighbours' Vt
 # implant, so all three flavours are offered. Taps and endcaps stay where
-# the floorplan put them.
-set fillers {}
-foreach flavor {L R SL} {
-  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+# the floorplan put them. A metal-only level starts filled and keeps its
+# fill.
+set filled 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    set filled 1
+    break
+  }
 }
-filler_placement $fillers
+if {!$filled} {
+  set fillers {}
+  foreach flavor {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+  }
+  filler_placement $fillers
+}
 check_placement -verbose
 global_connect
 

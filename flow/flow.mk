@@ -8,9 +8,9 @@ OPENROAD_STAGE = openroad -no_init -exit -threads $(FLOW_THREADS)
 # The platform sets DONT_USE_CELLS itself, so only the command line wins.
 # Under -j the platform's Makefile ran its synthesis script twice at once,
 # and both wrote the same memory report, so it gets one job.
-ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs \
+ORFS_IN = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(1) \
+  WORK_HOME=$(CURDIR)/$(2)/orfs \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
@@ -51,15 +51,20 @@ $(FLOW_DIR)/synth.hash: FORCE
 # splitnets in synth_arrays.tcl creates the split flop nets in an order that
 # changes from run to run, and that order once swapped the operands of an
 # adder and moved the netlist by 248 cells (runs/synth_repeat.rst).
-SYNTH_CANONICAL = $(CURDIR)/$(FLOW_DIR)/orfs/results/asap7/eie_engine/base/1_1_yosys_canonicalize.rtlil
+# synthesize CONFIG,STAGE_FOLDER writes STAGE_FOLDER/synth.v.
+define synthesize
+	@mkdir -p $(2)/logs
+	$(call ORFS_IN,$(1),$(2)) clean_synth > /dev/null
+	$(call ORFS_IN,$(1),$(2)) EXTRA_VERILOG_FILES="$(abspath $(EXTRA_VERILOG_FILES))" $(CURDIR)/$(2)/$(SYNTH_CANONICAL) > $(2)/logs/synth.log 2>&1 || { tail -20 $(2)/logs/synth.log; exit 1; }
+	$(YOSYS_EXE) -q -p "read_rtlil $(2)/$(SYNTH_CANONICAL); sort; write_rtlil $(2)/$(SYNTH_CANONICAL)" >> $(2)/logs/synth.log 2>&1 || { tail -20 $(2)/logs/synth.log; exit 1; }
+	$(call ORFS_IN,$(1),$(2)) EXTRA_VERILOG_FILES="$(abspath $(EXTRA_VERILOG_FILES))" synth >> $(2)/logs/synth.log 2>&1 || { tail -20 $(2)/logs/synth.log; exit 1; }
+	cp $(2)/orfs/results/asap7/eie_engine/base/1_2_yosys.v $(2)/synth.v.tmp
+	mv $(2)/synth.v.tmp $(2)/synth.v
+endef
+SYNTH_CANONICAL = orfs/results/asap7/eie_engine/base/1_1_yosys_canonicalize.rtlil
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.hash
-	$(ORFS) clean_synth > /dev/null
-	$(ORFS) EXTRA_VERILOG_FILES="$(abspath $(EXTRA_VERILOG_FILES))" $(SYNTH_CANONICAL) > $(FLOW_DIR)/logs/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/synth.log; exit 1; }
-	$(YOSYS_EXE) -q -p "read_rtlil $(SYNTH_CANONICAL); sort; write_rtlil $(SYNTH_CANONICAL)" >> $(FLOW_DIR)/logs/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/synth.log; exit 1; }
-	$(ORFS) EXTRA_VERILOG_FILES="$(abspath $(EXTRA_VERILOG_FILES))" synth >> $(FLOW_DIR)/logs/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/synth.log; exit 1; }
-	cp $(FLOW_DIR)/orfs/results/asap7/eie_engine/base/1_2_yosys.v $@.tmp
-	mv $@.tmp $@
+	$(call synthesize,flow/config.mk,$(FLOW_DIR))
 
 # FLOORPLAN
 $(FLOW_DIR)/floorplan.hash: $(FLOW_DIR)/synth.v FORCE
@@ -84,7 +89,7 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.hash
 
 # PLACEMENT
 $(FLOW_DIR)/place.hash: $(FLOW_DIR)/scan.odb FORCE
-	$(call stamp,flow/place.tcl $(STAGE_INPUTS) $(FLOW_DIR)/scan.odb)
+	$(call stamp,flow/place.tcl flow/row_space.tcl flow/revision_ties.tcl flow/spare_pool.tcl $(STAGE_INPUTS) $(FLOW_DIR)/scan.odb)
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	$(call run_stage,place)

@@ -1,5 +1,13 @@
 source flow/settings.tcl
 open_stage $build_dir/scan.odb
+source flow/row_space.tcl
+source flow/revision_ties.tcl
+set block [ord::get_db_block]
+
+# LAYOUT REVISION
+# The synthesis ties of the revision byte are taken out before the tie
+# repair, which would replace them with ties of generated names.
+set revision_loads [revision_detach $block]
 
 # GLOBAL PLACEMENT
 # Synthesis buffers go first. Its reset tree left the valid and ready port
@@ -17,7 +25,17 @@ global_placement -skip_io -timing_driven -density $place_density
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
+# REVISION PAIRS AND SPARE POOL
+row_space_init $block
+revision_attach $block $revision_loads
+source flow/spare_pool.tcl
+
 # REPAIR
+# On the first placement with the spare pool, the electrical repair took
+# BUFx12f and BUFx16f, the kit's largest buffers, for 1,617 of its wire and
+# load buffers (443 um2). Barred in this stage, they give way to BUFx6f and
+# smaller, 97 um2 less at the same placed slack.
+set_dont_use {BUFx12f_* BUFx16f_* BUFx24_*}
 # The kit sets no fanout limit, and without one repair_design strings slew
 # buffers one after another along scan_en and the resets. The flow's own
 # limit makes it build trees instead.

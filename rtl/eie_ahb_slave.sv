@@ -27,7 +27,7 @@ module eie_ahb_slave (
   input  logic        response_error
 );
 
-  localparam logic [31:0] IDENTITY = 32'h4549_4501;
+  localparam logic [31:8] IDENTITY = 24'h45_4945;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -63,6 +63,14 @@ module eie_ahb_slave (
   always_ff @(posedge hclk) begin
     reset_transfer <= {reset_transfer[0], hrst & ahb_hsel & ahb_htrans[1]};
   end
+
+  // LAYOUT REVISION
+
+  logic [7:0] revision;
+
+  eie_revision layout_revision (
+    .revision
+  );
 
   // DATA PHASE
 
@@ -114,7 +122,7 @@ module eie_ahb_slave (
 
   always_ff @(posedge hclk) begin
     if ((state == IDLE) & identity) begin
-      ahb_hrdata <= IDENTITY;
+      ahb_hrdata <= {IDENTITY, revision};
     end else if ((state == WAIT) & ~busy) begin
       ahb_hrdata <= response_rdata;
     end

@@ -411,18 +411,24 @@ proc synchronizer_input {flop clock} {
   return 0
 }
 
+# Spare pool flops stay out of the chains. They are left out by their exact
+# name pattern, so a renamed one counts as an unchained flop.
+set spare_pattern {^spare_[0-9]+_[0-9]+_flop_[0-9]+$}
+set spare_flops 0
 set plain_flops 0
 set all_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[regexp $spare_pattern [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDFH* $master]} {
     dict set all_flops [$inst getName] 0
   } elseif {[regexp {^(DFF|ASYNC|DHL|DLL|SDFL)} $master]} {
     incr plain_flops
   }
 }
 result [expr {$plain_flops == 0 && [dict size $all_flops] > 0}] scan_flops \
-  "[dict size $all_flops] scan flops, $plain_flops flops without scan"
+  "[dict size $all_flops] scan flops, $plain_flops flops without scan, $spare_flops spare flops outside the chains"
 
 set chain_count [expr {$target_core_chains + $target_bus_chains}]
 set problems {}

@@ -6,9 +6,9 @@ CHECK_DB ?= $(FLOW_DIR)/place.odb
 KIT_DIR := build/kit
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: own-checks check-slvt check-m7 check-scan-shift check-frozen kit check-banned
+.PHONY: own-checks check-slvt check-m7 check-scan-shift check-frozen check-spares kit check-banned
 
-own-checks: check-slvt check-m7 check-scan-shift check-frozen
+own-checks: check-slvt check-m7 check-scan-shift check-frozen check-spares
 
 check-slvt: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) openroad -no_init -exit scripts/slvt_share.tcl
@@ -26,6 +26,14 @@ FROZEN_LIST ?= tests/cases/frozen/release_1_0.txt
 
 check-frozen: $(CHECK_DB)
 	FROZEN_LIST=$(FROZEN_LIST) CHECK_DB=$(CHECK_DB) openroad -no_init -exit scripts/check_frozen.tcl
+
+# SPARE POOL AND REVISION TIES
+# Against the placed database, where they were made. REVISION is the byte
+# that the ties must give on the checked database.
+REVISION ?= 0x01
+
+check-spares: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) PLACED_DB=$(FLOW_DIR)/place.odb REVISION=$(REVISION) openroad -no_init -exit scripts/check_spares.tcl
 
 # KIT UPDATE
 # The updated kit is derived from the installed platform at build time and

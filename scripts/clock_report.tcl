@@ -151,11 +151,19 @@ proc clock_path {pin} {
 # CLOCK PINS
 # Every register and clock gate clock pin, and each SRAM clock pin with its
 # arrival.
+# Spare pool gates and flops have their clock pins tied low and are left
+# out by their exact name pattern.
+set spare_pattern {^spare_[0-9]+_[0-9]+_[a-z0-9_]+_[0-9]+$}
+set spare_clock_pins 0
 set srams {}
 set gate_pins {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq $macro_master} {
+  if {[regexp $spare_pattern [$inst getName]]} {
+    if {[string match ICG* $master] || [string match SDFH* $master]} {
+      incr spare_clock_pins
+    }
+  } elseif {$master eq $macro_master} {
     dict set srams [$inst getName] [sta::find_pin "[$inst getName]/clk"]
   } elseif {[string match ICG* $master]} {
     lappend gate_pins [sta::find_pin "[$inst getName]/CLK"]
@@ -167,7 +175,8 @@ if {![dict size $srams]} {
 set srams [lsort -dictionary -stride 2 -index 0 $srams]
 set register_pins $gate_pins
 foreach pin [all_registers -clock_pins] {
-  if {[get_property [$pin instance] ref_name] ne $macro_master} {
+  if {[get_property [$pin instance] ref_name] ne $macro_master \
+      && ![regexp $spare_pattern [get_full_name [$pin instance]]]} {
     lappend register_pins $pin
   }
 }
@@ -271,6 +280,7 @@ out "database $database"
 out "parasitics $parasitics"
 out "cell libraries [file dirname [lindex $slow_libs 0]]"
 out "hold uncertainty on clk $hold_uncertainty_ps ps ($sdc_file)"
+out "spare pool clock pins left out $spare_clock_pins"
 out ""
 out [format "%-38s %-20s %-38s %-20s %8s" "SRAM clock pin" net driver master "wire um"]
 out [join $net_rows \n]

@@ -1,7 +1,7 @@
 BUILD := build/ahb
 SEED ?= 1
 
-RTL := rtl/eie_ahb.sv rtl/eie_ahb_slave.sv rtl/eie_ahb_registers.sv
+RTL := rtl/eie_ahb.sv rtl/eie_ahb_slave.sv rtl/eie_revision.sv rtl/eie_ahb_registers.sv
 SYNC := rtl/eie_sync.sv rtl/eie_reset_sync.sv
 SYNC_RANDOM := tests/unit/eie_sync_random.sv tests/unit/eie_reset_sync_random.sv
 BENCH := tests/unit/eie_ahb_tb.sv
