@@ -1,6 +1,8 @@
 include = "signoff/engine_common.toml"
 
 [vars]
+design = "design.json"
+netlist = "build/flow/synth.v"
 flow = "build/eco"                 # the kit-update ECO's stage folder
 
 # UPDATED KIT

@@ -1,9 +1,9 @@
 include = "signoff/eie_engine.limits.toml"
-design = "design.json"
+design = "$design"
 patience = 4
 
 [files]
-synth = "build/flow/synth.v"
+synth = "$netlist"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
