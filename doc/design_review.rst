@@ -6,8 +6,10 @@ The architecture was reviewed before any design work by reviewers who had no par
 only the requirements and the architecture description. Each finding below comes with a case that
 fails, and the architecture was fixed for each one. Rows R14 to R17 come from a second reading of
 the fixed architecture, rows R18 to R22 from a review of the release 1.1 plan (per-macro SRAM
-clock gating and the rebuilt SRAM clock network), and rows R23 to R27 from a review of the release
-1.2 plan (chip-integration hardening). The fixes are written into the specification.
+clock gating and the rebuilt SRAM clock network), rows R23 to R27 from a review of the release
+1.2 plan (chip-integration hardening), and rows R28 to R32 from a review of the release 1.3 plan
+(spare cells, a metal-programmable revision and a metal-only ECO level). The fixes are written into
+the specification.
 
 Severity is serious when the engine would give a wrong result or lose a transfer without a sign,
 moderate when a target or a later stage would be missed, and minor for a budget error with no effect
@@ -245,3 +247,51 @@ on the result.
        holds the tool version and scripts.
      - ``runs/synth_repeat.rst``: two fresh clones and route-8's clean run gave the same netlist
        byte for byte, 78,143 cells, and so did route-9 and route-10
+   * - R28
+     - A revision wrapper holding ``TIEHIx1`` and ``TIELOx1`` in the RTL stops the bench build,
+       which compiles every RTL file with the behavioural models only, and with it the four-state
+       check, the bench, CI and the sign-off run.
+     - serious
+     - ``eie_revision`` holds a plain constant, and synthesis keeps it as its own hierarchy with
+       ``keep_hierarchy``. The placement stage gives each bit its tie pair.
+     - CI and the bench on the new RTL (16 of 16 tests), sign-off's bench on the metal level's
+       patched copy (16 of 16), and ``check_spares`` on the placed database: 8 pairs giving
+       ``0x01``
+   * - R29
+     - The placement stage's tie repair deletes every tie and gives each load a new one with a
+       generated name, so the revision ties would vanish and the change list would name cells that
+       no longer exist. A spare module's two ties would become one a load.
+     - serious
+     - The revision module's cells are taken out before the tie repair, and the pairs and the pool
+       are made after it and never repaired again. ``check_spares`` confirms on each level's final
+       database that every cell of the change list exists, unmoved, under its name.
+     - ``check_spares`` (pool, pairs, unmoved cells, change list) on the placed database, and the
+       area table by kind, where ties stay at 12 cells
+   * - R30
+     - Spare flops break the scan stage, which stops on a flop without a scan twin or with a tied
+       clock, and the floorplan check, which fails on any flop outside a chain.
+     - serious
+     - The pool is made after stitching and global placement, and its flops stay outside the
+       chains. The floorplan check and the clock report leave the pool out by its exact name
+       pattern and print the spare count.
+     - the floorplan check on the placed database (48 spare flops outside the chains, all chains
+       whole), and its failure on a copy with one spare flop renamed (1 flop unchained)
+   * - R31
+     - A metal level that changes only ``files.synth`` is still judged against ``design.json``,
+       whose RTL and bench give ``0x45494501``: gate-level simulation fails on ``0x45494502``, the
+       RTL comparison fails on ``ahb_hrdata[1:0]``, and the patched RTL is never simulated.
+     - moderate
+     - The metal level has its own design description naming the patched copies under
+       ``build/metal``, and the patched RTL is synthesized with its own configuration. The sign-off
+       files name the design and netlist as variables of each level.
+     - sign-off's design and bench checks on the metal level's description (14 of 14, 16 of 16),
+       and the two syntheses, which differ only in the ties of bits 0 and 1
+   * - R32
+     - On a routed database the detailed router also moves neighbouring nets and clock trunks,
+       FIXED or dont_touch or not, so routing only the changed nets is not what the router does.
+     - moderate
+     - The changed nets are routed in a scratch session read from DEF, with every other net held
+       as special wiring, and their wiring is copied back. A comparison of both databases lists
+       every other net whose wiring moved and fails on one.
+     - the test change on route-10's ECO database (2 nets rerouted, 0 markers, 86,731 nets
+       unchanged), and the comparison's failure on a result with one extra net rerouted

@@ -247,7 +247,9 @@ Scan
 Each chain holds at most 600 flops and stays in one clock domain. The chains invert, because the
 ASAP7 scan flop has only a QN output. The test pattern generator must take the inversion count of
 each chain from the delivered netlist. Shift runs at 100 MHz with ``scan_en`` and ``scan_mode``
-high.
+high. From release 1.3 the block holds 48 spare flops (``spare_ROW_COLUMN_flop_N``) with their
+clock, data and scan pins tied low. They are outside the chains and must be left out of the test
+pattern generator's flop list.
 
 
 Power

@@ -9,10 +9,12 @@ SRAM advance, and a four-state reset simulation. Each prints ``PASS`` or ``FAIL`
 non-zero on a failure. A missing or unreadable input is a failure.
 
 The targets are in ``scripts/checks.mk``. They read ``CHECK_DB``, which is
-``build/flow/place.odb`` until the block is routed and ``build/flow/final.odb`` at sign-off.
-``own-checks`` runs the first three. Their products go to ``build/checks``. ``make signoff`` runs
-them on the final database, together with the floorplan check, the four-state run and the clock
-report. ``check-banned`` belongs to the kit-update ECO and is not part of ``own-checks``.
+``build/flow/place.odb`` until the block is routed and each level's ``final.odb`` at sign-off.
+``own-checks`` runs the SLVT, M7, scan shift, frozen layout and spare pool checks. Their products go
+to ``build/checks``. ``make signoff`` runs them on each level's final database, together with the
+floorplan check, the four-state run and the clock report. ``check-banned`` belongs to the ECO
+levels and is not part of ``own-checks``. The clock report leaves the spare pool's clock gate and
+flops out by their exact name pattern and prints how many it left out.
 
 The step period, step latency and recompute time are ``FIGURE`` lines of the workload run, and
 ``signoff`` turns them into ``bench_*`` figures and judges them against the goals of the limits
@@ -58,14 +60,28 @@ Checks
      - Outline and aspect, utilization (cells, taps and macros over the core), halos and channels
        free of rows and cells, mirrored macro pairs, pin sides, the M7 reservation in the track
        grid, every flop a scan flop, chain lengths and clocks, and the flow's settings against the
-       same targets. Reads ``build/flow/place.odb``, or ``CHECK_DB``. The ECO level's run reads its
+       same targets. Spare pool flops (``spare_ROW_COLUMN_flop_N``) are left out of the chains by
+       that exact pattern and counted. Reads ``build/flow/place.odb``, or ``CHECK_DB``. The ECO level's run reads its
        final database and judges utilization on ``UTILIZATION_DB``, the placed database that it
        starts from, since the ECO does not place again. It also prints the final database's
        figure.
      - 54% +- 1, 600 flops a chain
      - a database copy with a macro turned R180, ``step_valid`` moved to the south edge and one SI
        pin cut (``runs/check_floorplan.rst``); ``UTILIZATION_DB`` naming a missing file; the
-       ECO's final database without ``UTILIZATION_DB`` (56.08%, fails)
+       ECO's final database without ``UTILIZATION_DB`` (56.08%, fails); a copy with one spare flop
+       renamed, which counts as an unchained scan flop
+   * - ``check-spares``
+     - The spare pool (section ECO readiness of the specification): every module's cells fixed, on
+       their supplies, tied inside the module with outputs open, dont_touch for all but the flops,
+       and no SLVT or banned master; the distance from every register to the nearest module; the
+       eight revision pairs, fixed and dont_touch, and the byte that their ties give (``REVISION``,
+       ``0x01`` by default); every pool and pair cell unmoved and unchanged since
+       ``build/flow/place.odb``; and every cell of ``eco/revision_02.changes`` present and
+       unmoved. Runs on every level's final database and in CI on the placed one.
+     - 40 um to a module
+     - the route-10 placed database, which has no pool (four items fail); a copy of the placed
+       database with one spare flop renamed and one spare gate set PLACED; the placed database
+       before the supply pins of the dont_touch cells were joined; a missing change list
    * - ``check-banned``
      - Instances whose master is one of the banned cells of the kit update, found by master name
        in the database. The list is ``build/kit/banned_cells.txt`` from ``make kit``. A missing or

@@ -1134,8 +1134,8 @@ Layout revision
 Bits 7:0 of ``ID`` are the layout revision. They come from ``eie_revision``, a module that
 synthesis keeps as its own hierarchy, so that the constant is not folded into the read-data logic.
 The RTL holds a plain constant and no kit cell, because the bench builds the RTL with the
-behavioural models only. This is an RTL change after freeze. Its reason is finding R28 of the
-release 1.3 plan review (Design review, section Release 1.3 plan), and ``ID`` still reads
+behavioural models only. This is an RTL change after freeze. Its reason is row R28 of the
+release 1.3 plan review (Design review), and ``ID`` still reads
 ``0x45494501`` on the base layers.
 
 At placement the flow takes out the module's tie and buffer cells before the tie repair, which

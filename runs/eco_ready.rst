@@ -1,0 +1,175 @@
+=====================================
+ECO readiness: spare pool and trials
+=====================================
+
+Release 1.3 adds the spare pool, the revision tie pairs and the metal-only ECO level
+(specification, section ECO readiness). This record covers the placement trials that sized the
+pool and recovered its area, the early proof that sign-off takes the pool, and spare-trial-1, the
+first routed build with the pool. Every run here used the RTL with ``eie_revision``, which
+synthesizes to 77,871 cells (release 1.2: 78,143).
+
+Placed area by kind
+===================
+
+``scripts/area_by_kind.tcl`` tables the placed standard-cell area against the synthesis netlist.
+Points are of the core area (48,503 um2). The macros add 31.85 points to every column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Kind (um2)
+     - route-10 (release 1.2)
+     - spare-place-1 (pool)
+     - spare-trial-1 (pool, buffers barred)
+   * - synthesis netlist
+     - 9,626.8
+     - 9,594.3
+     - 9,594.3
+   * - synthesis buffers removed
+     - -498.2
+     - -499.2
+     - -499.2
+   * - scan flop swap
+     - 788.0
+     - 788.0
+     - 788.0
+   * - repair resizing
+     - 12.8
+     - 16.1
+     - 15.9
+   * - repair wire buffers
+     - 500.2
+     - 462.1
+     - 393.3
+   * - repair load buffers
+     - 238.4
+     - 246.0
+     - 218.4
+   * - repair fanout buffers
+     - 361.4
+     - 364.0
+     - 363.6
+   * - port and other repair buffers
+     - 47.4
+     - 48.1
+     - 48.1
+   * - tap cells
+     - 112.1
+     - 112.1
+     - 112.1
+   * - tie cells
+     - 0.5
+     - 0.5
+     - 0.5
+   * - revision tie pairs
+     - 0
+     - 0.7
+     - 0.7
+   * - spare pool
+     - 0
+     - 52.8
+     - 52.8
+   * - standard cells placed
+     - 11,189.5
+     - 11,185.6
+     - 11,088.5
+   * - utilization at placement
+     - 54.92%
+     - 54.91%
+     - 54.71%
+
+Spare-place-1 came in 3.9 um2 under release 1.2 with the pool, but only because the new netlist
+is 32.5 um2 smaller and its wire buffers happened to take 38 um2 less. That is no recovery, so we
+looked for the cause in the repair buffers. ``repair_design`` at placement took the kit's largest
+buffers for 1,625 of its 3,565 wire and load buffers: 1,009 ``BUFx12f`` and 114 ``BUFx16f`` as
+wire buffers, 286 and 216 as load buffers, 446 um2 in all, all but 10 in RVT. Two placements of
+spare-place-1's scan database, on 4 threads each, tried one change each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 14 14
+
+   * - Placement
+     - Cells placed (um2)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+   * - spare-place-1, as the flow was
+     - 11,185.6
+     - -3
+     - -11
+     - 39
+   * - ``BUFx12f``, ``BUFx16f``, ``BUFx24`` barred in the stage
+     - 11,088.5
+     - -2.5
+     - -3.1
+     - 39.0
+   * - slew and capacitance margin 10% in the stage (20% elsewhere)
+     - 11,051.6
+     - -2.6
+     - -5.3
+     - 39.9
+
+Both recover more than the pool's 53.5 um2. The smaller margin only moves buffering to the global
+route stage, where utilization is not judged, so the flow takes the barred buffers: repair then
+uses ``BUFx6f`` and smaller for the same nets, 97 um2 less, and placed timing is as before. The
+placement stage's own reports on spare-trial-1 read clk WNS -3 ps, TNS -3 ps over 3 endpoints, no
+slew miss, and 54.71% utilization, which passes the floorplan check's 54 +- 1%.
+
+Pool and ties at placement
+==========================
+
+``check_spares`` on spare-trial-1's placed database::
+
+   PASS spare_pool: 24 modules, 48 flops, 52.84 um2
+   INFO spare module: 2 BUFx4_ASAP7_75t_L, 2 INVx2_ASAP7_75t_L, 1 OA22x2_ASAP7_75t_L,
+        1 AO22x1_ASAP7_75t_L, 1 XOR2x2_ASAP7_75t_L, 2 NOR2x1_ASAP7_75t_L, 2 NAND2x1_ASAP7_75t_L,
+        1 ICGx2_ASAP7_75t_L, 2 SDFHx1_ASAP7_75t_L, 1 TIELOx1_ASAP7_75t_L, 1 TIEHIx1_ASAP7_75t_L
+   PASS spare_reach: 10775 registers, farthest 31.4 um from a module
+        (u_cache.lane_write_word\[3\]\[17\]$_DFFE_PP_ at (138.6, 92.2) um, spare_2_3), limit 40 um
+   PASS revision_ties: 8 pairs, the ties give 0x01 (expected 0x01)
+   PASS pool_unmoved: 400 cells of place.odb checked, 0 moved or changed
+   PASS change_list: 4 lines of revision_02.changes, 0 cells missing or moved
+
+The first placement with the pool failed ``spare_pool`` and ``revision_ties``, because
+``global_connect`` skips dont_touch cells (ODB-0383) and left their supply pins open. The placing
+procedure now joins them itself. The floorplan check passes on every item and prints
+``48 spare flops outside the chains``. Each bit of the revision byte had exactly one load, the
+``B2`` pin of an AO22 that feeds its ``ahb_hrdata`` register.
+
+Sign-off's checks on the pool
+=============================
+
+Before the routed build, the logic checks ran on the placed database in the place of a final one
+(``-D flow=`` naming a folder whose ``final.odb`` is ``place.odb``), and the early run on the same
+database::
+
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  placement    2 of 2 items passed  (early)
+   PASS  exceptions   3 of 3 items passed  (early)
+   PASS  constrained  19 of 19 items passed  (early)
+   PASS  sdc          23 of 23 items passed  (early)
+
+None needed an entry for the pool. The metal level's design and bench checks passed on the
+patched copies (14 of 14, 16 of 16), and the patched bench, built with the unpatched RTL, failed
+``registers`` on both reads of ``ID`` (``expected 45494502 ... seen 45494501``).
+
+Seen to fail
+============
+
+- ``check_spares`` on route-10's placed database, which has no pool: four items fail.
+- ``check_spares`` and the floorplan check on a copy with ``spare_1_2_flop_0`` renamed and
+  ``spare_1_2_nand_0`` set PLACED: ``spare_pool`` and ``pool_unmoved`` fail, and the renamed flop
+  is one unchained scan flop.
+- ``check_spares`` with a missing change list.
+- The patched-source rule of ``make metal-eco`` with an extra changed line in the bench copy.
+- ``scripts/metal_design.py`` with a source folder that lacks the RTL.
+- ``scripts/area_by_kind.tcl`` with a missing database, and ``flow/image_spares.tcl`` on a
+  database without a pool.
+- ``flow/metal_compare.tcl`` on a result in which one net beyond the change list was rerouted
+  (``UNEXPECTED``, exit 1).
