@@ -537,3 +537,20 @@ What follows is what the scripts do, read from them.
   contents as the base level's.
 - Integration should take the clock arrival, port budgets and IR drop of the ECO level from its own
   views and reports once it is built, not from the base level's.
+
+
+Metal-only ECO level
+====================
+
+From release 1.3 the block has a third level, ``eie_engine_metal`` (``make metal-eco``, stage
+folder ``build/metal``), built from the kit-update ECO level's final database on the updated kit.
+It changes only the metal of the revision byte's two nets, so that ``ID`` reads ``0x45494502``
+(specification, section ECO readiness). Its cells, fill and every other net's wiring are the ECO
+level's, and its views are built by ``make metal-views`` into ``build/metal/views`` with the same
+names. Once release 1.3 is signed off, the chip takes this level's views. Until then it takes
+release 1.2's ECO level.
+
+A later metal fix uses the same path: the change list names each pin and the net that it moves to
+(``-`` to leave it open), and the spare modules' gates and flops (``spare_ROW_COLUMN_KIND_N``)
+serve as the new logic, with their inputs taken off the module's ties. The spare flops are outside
+the scan chains and keep their clock pins tied low until a fix uses them.

@@ -37,6 +37,26 @@ route-8 (68af938) and route-9 (802573a) are in `runs/signoff_8.rst` and `runs/si
 route-8's ECO level missed our own read data hold margin at SS (-3.2 ps), and route-9 failed
 sign-off's port skew on both levels (63.5 and 65.4 ps against 62.5 ps).
 
+### Release 1.3, in progress
+
+Release 1.3 (ECO readiness) is being built on `main` and is not signed off. It adds three things
+(specification, section ECO readiness):
+
+- bits 7:0 of `ID` are the layout revision, on eight fixed TIEHI and TIELO pairs that a metal
+  change can swap, from the RTL module `eie_revision`, which synthesis keeps as its own
+  hierarchy;
+- a pool of 24 spare modules (2 flops, a clock gate, NAND, NOR, XOR, AO22, OA22, inverters and
+  buffers each, 52.8 um2 in all) on a 6 x 4 grid, every register within 31.4 um of one;
+- a third level, `eie_engine_metal` (`make metal-eco`, `signoff/eie_engine_metal.toml`), which
+  starts from the kit-update ECO level's final database and moves the revision byte to `0x02` in
+  metal alone.
+
+The pool's area was recovered at placement: the placement repair no longer takes the kit's
+largest buffers, and utilization at placement is 54.71% with the pool against release 1.2's
+54.92% without it (`runs/eco_ready.rst`). Until release 1.3 is signed off, the chip takes release
+1.2's kit-update ECO level. Once it is, the chip takes the metal-only level's views, which hold the
+ECO level's layout with the revision byte at `0x02`.
+
 What stays open, in `signoff/pending` and the run records:
 
 - Mutant 109 survives the locked bench and is caught by the unit bench `tests/unit/eie_sram_tb.sv`;
@@ -175,14 +195,16 @@ The test command, which CI runs, is:
 
 It runs the reference model's tests, a four-state reset simulation in Icarus, the sign-off
 function checks (`signoff run signoff/eie_engine.toml --only lock,design,bench,coverage,mutants`), the flow
-through placement, the floorplan and scan check on the placed database, and
-`signoff run --early` on it. `make test` runs the unit benches and the bench's own runner,
+through placement, the floorplan and scan check and the spare pool check on the placed database,
+and `signoff run --early` on it. `make test` runs the unit benches and the bench's own runner,
 `make model` the Murphi models of the directory protocol (outside CI), and the flow targets are
 listed in `flow/README.rst`.
 
-`make signoff` builds the block from the sources to GDS and views, then runs the whole
-`signoff run signoff/eie_engine.toml` and every own check on the final database, and gathers the
-hand-off reports into `build/reports/base` (`make reports`), among them the timing excerpts of
+`make signoff` builds the block from the sources to GDS and views, then the kit-update ECO level
+and the metal-only ECO level with theirs, runs the whole `signoff run` of each level
+(`signoff/eie_engine.toml`, `eie_engine_eco.toml`, `eie_engine_metal.toml`) and every own check on
+its final database, and gathers the hand-off reports into `build/reports/base`, `eco` and `metal`
+(`make reports`), among them the timing excerpts of
 `scripts/timing_excerpts.py`. Release 1.1's clean run (route-7, 8 threads a stage,
 `make -j2 signoff`) took 3 h 03 min for both levels, sign-off and own checks included, and
 route-8 3 h 01 min, route-9 3 h 23 min, and release 1.2's clean run route-10 3 h 59 min (three
