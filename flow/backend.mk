@@ -6,7 +6,7 @@ BACKEND_INPUTS = $(STAGE_INPUTS) flow/corners.tcl
 # must hold final.odb, final.spef and final.gds, into its views folder.
 VIEWS_STAGE ?= $(FLOW_DIR)
 
-.PHONY: cts groute route eco final views clock-report final-image
+.PHONY: cts groute route eco final views clock-report final-image spares-image
 
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
@@ -84,3 +84,9 @@ final-image: $(FLOW_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_DIR)/final.odb FLOW_IMAGE=$(FLOW_DIR)/final_full.png \
 	  openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/logs/final_image.log 2>&1
 	convert $(FLOW_DIR)/final_full.png -resize 640x -colors 64 $(FLOW_DIR)/final.png
+
+# Spare modules framed in magenta and revision pairs in white.
+spares-image: $(FLOW_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_DIR)/final.odb FLOW_IMAGE=$(FLOW_DIR)/spares_full.png \
+	  openroad -no_init -exit flow/image_spares.tcl > $(FLOW_DIR)/logs/spares_image.log 2>&1
+	convert $(FLOW_DIR)/spares_full.png -resize 900x -colors 64 $(FLOW_DIR)/spares.png

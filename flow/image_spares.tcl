@@ -55,7 +55,7 @@ dict for {module cells} $modules {
   lappend draw [frame $cells magenta]
 }
 dict for {bit cells} $pairs {
-  lappend draw [frame $cells cyan]
+  lappend draw [frame $cells white]
 }
 exec convert $::env(FLOW_IMAGE) -draw [join $draw " "] $::env(FLOW_IMAGE)
 puts "image_spares: [dict size $modules] modules and [dict size $pairs] revision pairs marked"

@@ -32,8 +32,8 @@ source flow/spare_pool.tcl
 
 # REPAIR
 # On the first placement with the spare pool, the electrical repair took
-# BUFx12f and BUFx16f, the kit's largest buffers, for 1,617 of its wire and
-# load buffers (443 um2). Barred in this stage, they give way to BUFx6f and
+# BUFx12f and BUFx16f, the kit's largest buffers, for 1,625 of its wire and
+# load buffers (446 um2). Barred in this stage, they give way to BUFx6f and
 # smaller, 97 um2 less at the same placed slack.
 set_dont_use {BUFx12f_* BUFx16f_* BUFx24_*}
 # The kit sets no fanout limit, and without one repair_design strings slew

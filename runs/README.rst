@@ -487,6 +487,35 @@ gives cells and macros together.
      - 0
      - all five SIGNOFF PASS; release-10 29 passed and release-eco-7 30 passed, nothing open:
        release 1.2 is d405326
+   * - spare-place-1
+     - placement with the revision pairs and the spare pool (e44fc36's placement stage without the
+       buffer bar)
+     - -3 ps
+     - -0.01 ns
+     - +39 ps (ideal)
+     -
+     -
+     - 11,185.6 um2, 54.91%; pool 52.8 um2, farthest register 31.4 um
+   * - spare-place-2, spare-place-3
+     - spare-place-1's scan database placed on 4 threads with ``BUFx12f``, ``BUFx16f`` and
+       ``BUFx24`` barred (2), or with a 10% slew and capacitance margin (3)
+     - -2.5 ps (2), -2.6 ps (3)
+     - -3.1 ps (2), -5.3 ps (3)
+     - +39.0 ps, +39.9 ps (ideal)
+     -
+     -
+     - 11,088.5 um2 (2), 11,051.6 um2 (3); the flow takes 2 (``runs/eco_ready.rst``)
+   * - spare-trial-1, trial-1, metal-trial-1
+     - ``make final`` on e44fc36's flow inputs; the routed repair's third pass aborted in the
+       global router, and pass 2's database was finished by hand for a sign-off run (trial-1) and
+       a metal-only ECO on the base kit with kit-independent checks (metal-trial-1)
+     - -17.2 ps
+     - -0.065 ns
+     - +9.2 ps (FF)
+     - 0
+     - 0
+     - trial-1 SIGNOFF FAIL on slack and record only, 79.86 mW, 54.71% at placement; metal-trial-1
+       2 nets rerouted, 0 markers, frozen base layers unchanged, bench reads ``0x45494502``
 
 Records
 =======
@@ -560,3 +589,7 @@ Records
   power and IR figures, the picture ``signoff_10.png``, the timing excerpts
   ``timing_release_10_base.rst`` and ``timing_release_10_eco.rst``, and the DRC windows of
   release-10 in ``drc_windows_release_10.txt``.
+- ``eco_ready.rst``: the spare pool's placement trials, the placed area by kind, the early proof
+  that sign-off takes the pool, spare-trial-1 with its aborted routed repair, trial-1's sign-off,
+  metal-trial-1, and the picture ``eco_ready.png`` with the spare modules framed in magenta and the
+  revision pairs in white.

@@ -173,3 +173,111 @@ Seen to fail
   database without a pool.
 - ``flow/metal_compare.tcl`` on a result in which one net beyond the change list was rerouted
   (``UNEXPECTED``, exit 1).
+
+Spare-trial-1
+=============
+
+Spare-trial-1 ran ``make final`` from the placed database above, on the flow inputs of e44fc36
+(a00760d changes none of the base level's), to be followed by ``make -j2 signoff``. Clock tree and global route read as route-10 did: 246 shift-mode hold
+buffers (184), global route with no overflow and setup +0.008 ps after its repair, and a detailed
+route with 0 violations. The routed repair did not end:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 18 30
+
+   * - Extraction
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+     - Note
+   * - routed, before repair
+     - -30.5 ps
+     - +8.5 ps
+     - +0.2 ps
+     - route-10: -22.4, +5.8, +2.8 ps
+   * - after pass 1
+     - -4.5 ps
+     - +15.0 ps
+     - +5.0 ps
+     - route-10: -3.1, +9.6, +6.6 ps
+   * - after pass 2
+     - -17.2 ps (TNS -64.8 ps)
+     - +15.9 ps
+     - +8.9 ps
+     - route-10: +8.1, -3.4, -0.8 ps
+   * - pass 3
+     - aborted
+     -
+     -
+     - assertion in ``grt::GlobalRouter::removeWireUsage``
+
+Pass 3 aborted in its first setup repair (Vt swaps only) with a failed vector bounds assertion
+in ``grt::GlobalRouter::removeWireUsage``, called from ``updateDirtyRoutes`` through
+``est::EstimateParasitics::updateParasitics``. ``eco_passes.sh`` failed the stage, as it must. The
+follow-on ``make -j2 signoff`` started the routed repair again from the start and was stopped. Which
+net the global router was updating was not traced, and the crash was not tried again.
+
+The worst path after pass 2 is the known broadcast from ``u_step.issue`` to a lane's
+``s2_product_sum`` register: a string of fanout and wire buffers, an ``AOI21x1`` of 128 ps at
+139.6 ps of slew, and two ``BUFx2`` fanout buffers of 16 loads each, with 45 ps of clock skew
+against it. Why pass 2 took setup from -4.5 to -17.2 ps was not traced.
+
+To see how sign-off takes the pool on a routed layout, pass 2's database was copied to
+``eco.odb`` by hand and the final stage run on it. That layout is no candidate.
+
+Sign-off of that layout, base level (trial-1 run)::
+
+   FAIL  slack   setup/func/SS: -0.01722 ns, u_step.issue$_SDFF_PP0_/QN to
+                 g_lane[0].u_lane.fma.s2_product_sum[26]$_DFF_P_/D; 12 of 23188 endpoints miss,
+                 by 0.06477 ns in all
+   FAIL  record  setup_slack_ns: -0.01722, recorded as 0.014928
+   SIGNOFF FAIL eie_engine (not signed off): 27 passed; failed: slack, record
+
+Every other check passed, among them structure, equiv, rtl, crossings, gatesim, placement,
+routing, drc, lvs, grid, ir, clocks, electrical and power. Hold reads +9.2 ps (FF) at worst, power
+79.86 mW, IR drop 1.56% on VDD and 1.30% on VSS. The own checks on the same final database:
+
+- ``check_spares``: every item passes, the ties give ``0x01``, and the 400 pool and pair cells
+  are where placement put them.
+- Floorplan check: all pass, 54.71% at placement (55.90% on the final database), 48 spare flops
+  outside the chains.
+- SLVT share 13.30% (11,417 of 85,851 cells), against release 1.2's 11.46%.
+- Clock report: all pass. Registers at most 35.8 ps at TT, SRAM clock pins 44.7 ps, least SRAM
+  advance 73.9 ps at FF and 159.6 ps at SS, read data margin +35.2 ps at SS and +78.8 ps at FF,
+  port registers of ``clk`` 34.3 ps from the mean. It left out 72 spare clock pins.
+
+Metal-only ECO on that layout
+=============================
+
+The kit-update ECO level was not built. To try the metal level's mechanics, ``metal_eco.tcl``
+and the final stage ran on the trial's base final database, on the base kit, with ``build/eco``
+pointing at it (trial only; sign-off's timing checks were left out for that reason)::
+
+   metal_eco: change list applied, 2 nets to route at 2 s
+   metal_eco: 86892 nets held at 46 s
+   metal_eco: 2 nets spliced at 67 s
+   routed_nets 2, unrouted_nets 0, markers 0
+   identical_wiring 86894, differing_wiring 2, clock_nets_differing 0,
+   m7_m8_m9_nets_differing 0, components identical, specialnets identical, unexpected 0
+
+The comparison ran on the final stage's result, which kept the start's fill. ``check_spares`` with
+``REVISION=0x02`` passed every item, and the ties give ``0x02``. The metal level's sign-off,
+limited to the checks that do not depend on the kit (metal-trial-1)::
+
+   PASS  size, structure, placement, bench (16 of 16), design, equiv, rtl, gatesim (24 of 24),
+         routing
+   PASS  frozen  base_layers 0 changes, pins 0, pin_order 0, outline 0
+   figures: cells_added 2, cells_removed 2, cells_resized 0, cells_moved 0, nets_rerouted 2
+
+The frozen check counts the two ties that gained the revision nets as added and the two that
+lost them as removed, by their connections in the netlist; the base layers read no change. The
+same mechanics ran first on the trial's routed database before its repair, with the same result
+(2 nets, 0 markers, 86,823 nets unchanged).
+
+What was not run
+================
+
+The kit-update ECO level, the metal level on it, the views, the record and release runs, and the
+metal level's timing, power, IR, DRC and LVS. Release 1.3 needs a clean run in which the routed
+repair ends.

@@ -53,7 +53,12 @@ Release 1.3 (ECO readiness) is being built on `main` and is not signed off. It a
 
 The pool's area was recovered at placement: the placement repair no longer takes the kit's
 largest buffers, and utilization at placement is 54.71% with the pool against release 1.2's
-54.92% without it (`runs/eco_ready.rst`). Until release 1.3 is signed off, the chip takes release
+54.92% without it (`runs/eco_ready.rst`). The first routed trial, spare-trial-1, did not end:
+its routed repair read setup -17.2 ps at SS after its second pass, and the third pass aborted in
+the global router. A sign-off run on its second pass's database failed only setup (12 endpoints)
+and the record, and took the pool in every other check; the metal-only ECO on that layout rerouted
+the two revision nets alone, and the patched bench read `0x45494502` on its netlist. Until
+release 1.3 is signed off, the chip takes release
 1.2's kit-update ECO level. Once it is, the chip takes the metal-only level's views, which hold the
 ECO level's layout with the revision byte at `0x02`.
 
