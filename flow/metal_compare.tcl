@@ -1,3 +1,4 @@
+source flow/change_list.tcl
 foreach name {METAL_START METAL_CHANGES METAL_DIR} {
   if {![info exists ::env($name)]} {
     error "metal_compare: $name is not set"
@@ -47,17 +48,8 @@ set dont_touch_same [expr {[dont_touch_names $start_block] eq [dont_touch_names 
 # The nets that a line names, and the nets that its pins had in the start
 # database.
 set expected {}
-set change_file [open $::env(METAL_CHANGES)]
-set number 0
-foreach line [split [read $change_file] \n] {
-  incr number
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  if {![regexp {^(\S+)\s+(\S+)\s+(\S+)$} $line -> inst_name pin_name net_name]} {
-    error "metal_compare: line $number of $::env(METAL_CHANGES) is not INSTANCE PIN NET: $line"
-  }
+foreach change [read_change_list $::env(METAL_CHANGES)] {
+  lassign $change number inst_name pin_name net_name
   set inst [$start_block findInst $inst_name]
   if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
     error "metal_compare: line $number: the start database has no pin $inst_name/$pin_name"
@@ -70,7 +62,6 @@ foreach line [split [read $change_file] \n] {
     dict set expected $net_name 1
   }
 }
-close $change_file
 if {![dict size $expected]} {
   error "metal_compare: $::env(METAL_CHANGES) names no net"
 }

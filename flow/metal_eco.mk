@@ -47,7 +47,7 @@ METAL_COMPARE = METAL_START=$(ECO_DIR)/final.odb METAL_CHANGES=$(METAL_CHANGES) 
   openroad -no_init -exit flow/metal_compare.tcl
 $(METAL_DIR)/eco.hash: $(ECO_DIR)/final.odb $(KIT_DIR)/setRC.tcl FORCE
 	@mkdir -p $(METAL_DIR)/logs
-	$(call stamp,flow/metal_eco.tcl flow/metal_compare.tcl flow/kit.tcl $(METAL_CHANGES) $(BACKEND_INPUTS) $(ECO_DIR)/final.odb $(KIT_DIR)/setRC.tcl)
+	$(call stamp,flow/metal_eco.tcl flow/metal_compare.tcl flow/change_list.tcl flow/kit.tcl $(METAL_CHANGES) $(BACKEND_INPUTS) $(ECO_DIR)/final.odb $(KIT_DIR)/setRC.tcl)
 
 $(METAL_DIR)/eco.odb: $(METAL_DIR)/eco.hash
 	METAL_START=$(ECO_DIR)/final.odb METAL_CHANGES=$(METAL_CHANGES) METAL_DIR=$(METAL_DIR) $(METAL_STAGE) \

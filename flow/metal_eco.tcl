@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/change_list.tcl
 if {[info exists ::env(KIT_DIR)]} {
   source flow/kit.tcl
 }
@@ -31,17 +32,8 @@ set change_report [open $reports/metal_changes.rpt w]
 # CHANGE LIST
 set changed {}
 set edited_pins {}
-set change_file [open $::env(METAL_CHANGES)]
-set number 0
-foreach line [split [read $change_file] \n] {
-  incr number
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  if {![regexp {^(\S+)\s+(\S+)\s+(\S+)$} $line -> inst_name pin_name net_name]} {
-    error "metal_eco: line $number of $::env(METAL_CHANGES) is not INSTANCE PIN NET: $line"
-  }
+foreach change [read_change_list $::env(METAL_CHANGES)] {
+  lassign $change number inst_name pin_name net_name
   set inst [$patch_block findInst $inst_name]
   if {$inst eq "NULL"} {
     error "metal_eco: line $number: no instance $inst_name"
@@ -91,7 +83,6 @@ foreach line [split [read $change_file] \n] {
   puts $change_report "$inst_name $pin_name $old_name -> $net_name"
   lappend edited_pins $iterm
 }
-close $change_file
 foreach iterm $edited_pins {
   if {[$iterm getNet] eq "NULL" && [$iterm isInputSignal]} {
     error "metal_eco: input [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is left unconnected"

@@ -218,22 +218,14 @@ set change_list [expr {[info exists ::env(CHANGE_LIST)] ? $::env(CHANGE_LIST) : 
 set listed 0
 set missing {}
 if {[file readable $change_list]} {
-  set channel [open $change_list]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*(#.*)?$} $line]} {
-      continue
-    }
-    if {[llength $line] != 3} {
-      lappend missing "unparsed line '$line'"
-      continue
-    }
+  source flow/change_list.tcl
+  foreach change [read_change_list $change_list] {
     incr listed
-    set name [lindex $line 0]
+    set name [lindex $change 1]
     if {[$block findInst $name] eq "NULL" || [$placed_block findInst $name] eq "NULL" || "$name changed" in $moved} {
       lappend missing $name
     }
   }
-  close $channel
 } else {
   lappend missing "$change_list is not readable"
 }
