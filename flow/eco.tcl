@@ -38,9 +38,11 @@ set block [ord::get_db_block]
 file mkdir $reports
 
 # Same layers and adjustment as the global route stage, so that the new
-# guides stay off M7.
+# signal guides stay off M7. Clocks may use M7, where the far SRAM clock
+# nets have their upright legs. With M4-M6 here, spare-trial-1's third pass
+# aborted in the global router (removeWireUsage), and with M4-M7 it went on.
 set route_layers M2-M6
-set_routing_layers -signal $route_layers -clock M4-M6
+set_routing_layers -signal $route_layers -clock M4-M7
 set_global_routing_layer_adjustment $route_layers 0.25
 
 # PARASITICS
