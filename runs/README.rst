@@ -516,6 +516,17 @@ gives cells and macros together.
      - 0
      - trial-1 SIGNOFF FAIL on slack and record only, 79.86 mW, 54.71% at placement; metal-trial-1
        2 nets rerouted, 0 markers, frozen base layers unchanged, bench reads ``0x45494502``
+   * - pass3-trial, trial-2
+     - pass 3 of spare-trial-1's routed repair again on pass 2's database, with clocks on M4 to M7
+       in the repair session (b6567fb's ``flow/eco.tcl``), then the final stage by hand and a
+       sign-off run (trial-2)
+     - +14.1 ps
+     - 0
+     - +9.8 ps (FF)
+     - 0
+     - 0
+     - trial-2 SIGNOFF PASS, 29 passed, record 18 of 18; 79.86 mW; own checks and clock report
+       pass; not a release candidate
 
 Records
 =======

@@ -215,8 +215,19 @@ route with 0 violations. The routed repair did not end:
 Pass 3 aborted in its first setup repair (Vt swaps only) with a failed vector bounds assertion
 in ``grt::GlobalRouter::removeWireUsage``, called from ``updateDirtyRoutes`` through
 ``est::EstimateParasitics::updateParasitics``. ``eco_passes.sh`` failed the stage, as it must. The
-follow-on ``make -j2 signoff`` started the routed repair again from the start and was stopped. Which
-net the global router was updating was not traced, and the crash was not tried again.
+follow-on ``make -j2 signoff`` started the routed repair again from the start and was stopped.
+
+The repair session gave the global router clocks on M4 to M6 only, while the far SRAM clock nets
+have their upright legs on M7 (``macro_clock_upright``). Pass 3 was run again on pass 2's
+database and extraction in a scratch folder (pass3-trial), with that one line changed:
+
+- clocks on M4 to M7, signals on M2 to M7: the repair went past the abort;
+- clocks on M4 to M7, signals on M2 to M6 as before: the same, 33 Vt swaps, one cell resized,
+  2 cells added, 188 nets routed in one round with 0 markers, and the pass's extraction
+  read setup +14.1 ps (TNS 0), hold +9.8 ps at FF and +15.9 ps at SS.
+
+The flow now takes the second (b6567fb). Which net the global router was updating when it
+aborted was not traced, so the link to the M7 legs rests on this pair of runs.
 
 The worst path after pass 2 is the known broadcast from ``u_step.issue`` to a lane's
 ``s2_product_sum`` register: a string of fanout and wire buffers, an ``AOI21x1`` of 128 ps at
@@ -275,9 +286,27 @@ lost them as removed, by their connections in the netlist; the base layers read 
 same mechanics ran first on the trial's routed database before its repair, with the same result
 (2 nets, 0 markers, 86,823 nets unchanged).
 
+Trial-2: pass 3 with the fix
+============================
+
+Pass3-trial's database went through the final stage in its scratch folder, and sign-off ran on it
+(``-D flow=`` naming that folder)::
+
+   PASS  slack   36 of 36 items; setup/func/SS +0.014056 ns, u_step.issue$_SDFF_PP0_/QN to
+                 g_lane[2].u_lane.fma.s2_product_sum[17]; hold/func/FF +0.009805 ns
+   PASS  record  18 of 18 items passed
+   SIGNOFF PASS eie_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Power 79.86 mW, IR drop 1.56% on VDD and 1.30% on VSS, 85,853 cells placed. On the same database
+``check_spares`` passes every item, the clock report passes every bar (registers 35.8 ps at TT,
+least SRAM advance 74.0 ps at FF, read data margin +35.2 ps at SS and +78.8 ps at FF, port
+registers of ``clk`` 34.2 ps from the mean), and the SLVT share is 13.34% (11,450 of 85,853).
+This database was finished by hand from a stage folder that make did not build, so it is a trial
+of the fix and not a release candidate.
+
 What was not run
 ================
 
 The kit-update ECO level, the metal level on it, the views, the record and release runs, and the
-metal level's timing, power, IR, DRC and LVS. Release 1.3 needs a clean run in which the routed
-repair ends.
+metal level's timing, power, IR, DRC and LVS. No clean run of b6567fb was made. Release 1.3 needs
+one in which all three levels pass.

@@ -55,9 +55,12 @@ The pool's area was recovered at placement: the placement repair no longer takes
 largest buffers, and utilization at placement is 54.71% with the pool against release 1.2's
 54.92% without it (`runs/eco_ready.rst`). The first routed trial, spare-trial-1, did not end:
 its routed repair read setup -17.2 ps at SS after its second pass, and the third pass aborted in
-the global router. A sign-off run on its second pass's database failed only setup (12 endpoints)
-and the record, and took the pool in every other check; the metal-only ECO on that layout rerouted
-the two revision nets alone, and the patched bench read `0x45494502` on its netlist. Until
+the global router, whose clock layers stopped below the SRAM clock nets' M7 legs. With clocks up to
+M7 (b6567fb), that pass ran on and the base level's sign-off passed on its result (trial-2: setup
++14.1 ps, hold +9.8 ps, 79.86 mW, record 18 of 18), a trial finished by hand and not a release
+candidate. The metal-only ECO on spare-trial-1's layout rerouted the two revision nets alone, and
+the patched bench read `0x45494502` on its netlist. The kit-update ECO and metal levels have not
+yet been built by a clean run. Until
 release 1.3 is signed off, the chip takes release
 1.2's kit-update ECO level. Once it is, the chip takes the metal-only level's views, which hold the
 ECO level's layout with the revision byte at `0x02`.
