@@ -8,9 +8,8 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
 include flow/kit_eco.mk
-include flow/metal_eco.mk
 
-.PHONY: ci test model-test unit bench fourstate model function early signoff base-signoff eco-signoff metal-signoff signoff-run final-checks reports clean
+.PHONY: ci test model-test unit bench fourstate model function early signoff base-signoff eco-signoff signoff-run final-checks reports clean
 
 # CONTINUOUS INTEGRATION
 # Every landing runs the model, the four-state reset check, the sign-off
@@ -50,22 +49,18 @@ early: $(FLOW_DIR)/place.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/place.odb
 
 # `make signoff` builds the routed block and its views from the sources,
-# then the kit-update ECO and the metal-only ECO with their views, runs the
-# whole sign-off and every own check on the three levels and gathers their
-# reports. It takes hours and stays out of CI. Each part runs even when
-# another fails, and make fails if any did.
-# With -j2 each ECO is built while the level before it is signed off.
+# then the kit-update ECO with its views, runs the whole sign-off and every
+# own check on both levels and gathers their reports. It takes hours and
+# stays out of CI. Each part runs even when the other fails, and make fails
+# if either did. With -j2 the ECO is built while the base level is signed off.
 signoff:
-	$(MAKE) --no-print-directory -k base-signoff eco-signoff metal-signoff
+	$(MAKE) --no-print-directory -k base-signoff eco-signoff
 
 base-signoff: final views
 	$(MAKE) --no-print-directory -k -j1 signoff-run final-checks reports
 
 eco-signoff: kit-eco kit-eco-views
 	$(MAKE) --no-print-directory -k -j1 eco-signoff-run eco-checks eco-reports
-
-metal-signoff: metal-eco metal-views
-	$(MAKE) --no-print-directory -k -j1 metal-signoff-run metal-checks metal-reports
 
 signoff-run:
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full

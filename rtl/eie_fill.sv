@@ -13,7 +13,7 @@ module eie_fill
   input  logic        refill_pending,
   input  logic [15:0] refill_pattern,
   input  logic        refill_requested,
-  input  logic        waiting,             // no fill kept for the pending refill yet
+  input  logic        waiting,             // recompute idle and no outcome on its way to the directory
 
   output logic        active,
   output logic        keep,

@@ -212,7 +212,12 @@ module eie_sequencer
     end
   end
 
-  assign busy = state != IDLE;
+  // BUSY
+  // The directory takes an outcome at the edge after refill_done, so the refill's entry stays
+  // REFILL while refill_done is high, and while aborted is high before it. The recompute counts
+  // as busy until the entry has left REFILL, which keeps a later fill with the same header from
+  // matching it (interface document, section Fill link).
+  assign busy = (state != IDLE) | refill_done | aborted;
   assign seq_tag = '0;
 
   // UNITS
@@ -226,7 +231,7 @@ module eie_sequencer
     .refill_pending   (refill_pending),
     .refill_pattern   (refill_pattern),
     .refill_requested (refill_requested),
-    .waiting          (state == IDLE),
+    .waiting          (!busy),
     .active           (fill_active),
     .keep             (keep),
     .raw_write        (raw_write),
