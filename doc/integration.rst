@@ -166,7 +166,7 @@ released in either order, and a reset of one domain leaves the other running.
 - ``step_ready`` and ``fill_ready`` rise within 3 ``clk`` cycles after ``rst_n`` rises, and the
   links can transfer from the first cycle in which they are high.
 - Accesses to core registers get ERROR while the core is in reset, and are served again from
-  5 ``hclk`` cycles after ``rst_n`` rises.
+  12.5 ns (5 ``hclk`` periods) after ``rst_n`` rises (interface document, section Responses).
 
 In scan mode (``scan_mode`` high) the synchronizers are bypassed, and the tester drives both
 resets as ordinary inputs with the shift budget. The interface document, section Resets, says

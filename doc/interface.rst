@@ -85,9 +85,9 @@ Step link
 ======================================  ============================================================
 
 The accepting edge is edge 0. The sources are written into ``SOURCE[0..7]`` at that edge, whether
-the step is computed or stale. ``step_ready`` is low from cycle 1 through the cycle in which the
-step's last beat is transferred, and high again in the cycle after it. One step is in flight at a
-time.
+the step is computed or stale. ``step_ready`` is high whenever the core is out of reset and no step
+is in flight. It is low from cycle 1 through the cycle in which the step's last beat is
+transferred, and high again in the cycle after it. One step is in flight at a time.
 
 State link
 ----------
@@ -131,9 +131,10 @@ computed       cycle ``103 + s``    106
 stale          cycle ``4 + s``      7
 =============  ===================  ==============================
 
-A low ``state_ready`` holds the offered beat and delays the later ones by as many cycles. No beat
-and no state is lost, and a computed step writes its new states into ``STATE[0..15]`` whether or not
-its beats are held.
+``state_valid`` does not wait for ``state_ready``. Beat ``s`` is offered in its cycle of the table,
+later by the cycles for which earlier beats were held, and a low ``state_ready`` holds the offered
+beat. No beat and no state is lost, and a computed step writes its new states into
+``STATE[0..15]`` whether or not its beats are held.
 
 Miss link
 ---------
@@ -166,7 +167,7 @@ A fill is kept when all of these hold:
 
 1. its header pattern equals the key of the REFILL entry,
 2. the miss request for that entry has been transferred,
-3. the recompute is idle, waiting for a fill (``STATUS.RECOMPUTE_BUSY`` is 0),
+3. ``STATUS.RECOMPUTE_BUSY`` is 0,
 4. ``fill_last`` comes on beat 193 and on no earlier beat.
 
 Conditions 1 to 3 are taken at the header beat.
@@ -248,8 +249,8 @@ meet).
 
 The slave sees the core's reset through a synchronizer, about 3 ``hclk`` cycles late. Every access
 other than to ``ID`` whose address phase comes at or after the fall of ``rst_n`` and at or before
-its rise ends with ERROR. An access whose address phase comes 5 or more ``hclk`` cycles after
-``rst_n`` rises is served normally. In between, the response may be either.
+its rise ends with ERROR. An access whose address phase comes 12.5 ns (5 ``hclk`` periods) or
+more after ``rst_n`` rises is served normally. In between, the response may be either.
 
 Register map
 ------------
@@ -316,7 +317,8 @@ Every other offset in ``0x0000`` to ``0x1FFC`` is not in the map: ``0x0028``, ``
      - 1
      - ``RECOMPUTE_BUSY``
      - 0
-     - from the header of a kept fill until its refill ends
+     - from the header of a fill that meets conditions 1 to 3 (section Fill link) until its entry
+       leaves REFILL, rising within 2 cycles after the header
    * -
      - 2
      - ``STEP_IN_FLIGHT``
@@ -399,6 +401,8 @@ Register rules
 - ``COMMAND``. Both bits may be set in one write, and a 0 bit does nothing. ``CLEAR_REJECTED``
   leaves entries in other states alone. ``CLEAR_COUNTERS`` clears ``STEP_COUNT``, ``STALE_COUNT``,
   ``MISS_COUNT``, ``FILL_DISCARD_COUNT`` and ``REJECT_COUNT``, and leaves ``LAST_SCALE`` alone.
+- ``STEP_COUNT`` and ``STALE_COUNT`` count a step within 4 cycles after its accepting edge, and
+  ``MISS_COUNT`` a request within 4 cycles after its transfer.
 - ``FILL_DISCARD_COUNT`` counts every fill that is not kept, once. ``REJECT_COUNT`` counts every
   refill that ends REJECTED.
 - ``PRELOAD_PATTERN``. A write gets ERROR, with no change, if an entry is already PRELOAD or a
@@ -438,10 +442,11 @@ registers   registers and counters to their reset values,     none
 ==========  ================================================  ==========================================
 
 Each reset must be held low for at least 16 ``hclk`` periods (40 ns) with both clocks running. The
-resets may be asserted alone or together and released in either order. ``step_ready`` and
-``fill_ready`` rise within 3 ``clk`` cycles after ``rst_n`` rises, and the core links can transfer
-from the first cycle in which they are high. Masters must drive IDLE on the bus while ``hresetn`` is
-low.
+resets may be asserted alone or together and released in either order. The valid and ready
+outputs of the core links go low within 3 ``clk`` cycles after ``rst_n`` falls, and a transfer
+before that is dropped with the reset. ``step_ready`` and ``fill_ready`` rise within 3 ``clk``
+cycles after ``rst_n`` rises, and the core links can transfer from the first cycle in which they
+are high. Masters must drive IDLE on the bus while ``hresetn`` is low.
 
 
 Requests that meet
@@ -478,8 +483,11 @@ either.
    * - a fill for a key that is PRELOAD or LIVE
      - The key is not the REFILL key, so the fill is not kept. It is consumed and counted, and the
        entry is unchanged.
-   * - a second fill for the REFILL entry while the first is received or recomputed
-     - Not kept, whatever its length. It is consumed and counted, and the refill goes on.
+   * - a fill whose header meets conditions 1 and 2 of section Fill link while
+       ``STATUS.RECOMPUTE_BUSY`` is 1
+     - Not kept, whatever its length, also in the cycles between the earlier fill's outcome and
+       the entry leaving REFILL. It is consumed and counted, and the entry ends as the earlier
+       fill decides.
    * - ``CLEAR_REJECTED`` during a refill
      - Only entries that are REJECTED when the command is served become FREE. A refill that ends
        REJECTED at the same edge stays REJECTED.
@@ -496,7 +504,8 @@ either.
        there, so a write may or may not take effect. The first access after the release waits for it.
    * - a core reset in the middle of a fill
      - The fill is dropped. The first beat of its tail that is transferred after the reset is taken as
-       a header, and that fill is not kept.
+       a header, and that fill is not kept. If that beat meets conditions 1 to 3, the tail ends the
+       refill as a fill of the wrong length.
    * - ``PRELOAD_PATTERN`` and a step that misses, at about the same time
      - The order is free. The two take different victims, the second one by the victim rule applied
        after the first. If both have the same key, the result is either a PRELOAD entry and a stale

@@ -222,13 +222,16 @@ most recently used when it is touched:
 The age of each pair of entries is one register without reset. Ages are compared only between LIVE
 and REJECTED entries, and an entry always enters those states through a touch, so the order after a
 reset never decides a victim. A refill outcome and a lookup or commit can touch in the same cycle,
-and the lookup or commit then counts as the later touch. A lookup and an AHB operation never fall
-in one cycle, because the AHB operation waits while a lookup is under way.
+and the lookup or commit then counts as the later touch. A lookup and a directory operation (a
+``SLOT`` read, ``PRELOAD_PATTERN``, ``PRELOAD_COMMIT`` or ``CLEAR_REJECTED``) never fall in one
+cycle, because the directory operation waits while a lookup is under way. Other accesses do not
+wait for the lookup, so a ``STATUS`` read can show ``STEP_IN_FLIGHT`` before the step's lookup has
+made its REFILL entry.
 
 A slot that a step reads is never evicted. A REFILL victim is chosen only in a lookup cycle, when
-the previous step has ended, and a PRELOAD victim never takes the slot of the last LIVE hit. A
-preload that names the key of a LIVE slot ends in ERROR, because window writes could change a
-matrix that a step is reading.
+the previous step has ended. A PRELOAD victim never takes the slot that the last lookup hit LIVE,
+and no slot is held back from it after a stale lookup. A preload that names the key of a LIVE slot
+ends in ERROR, because window writes could change a matrix that a step is reading.
 
 Lookup and miss rule
 --------------------
@@ -292,8 +295,9 @@ a named property. Every counterexample is a test in the directory unit bench.
   carries that key's matrix. This assumes that the netlist unit keeps a pattern's matrix across our
   reset.
 - A preload of a REJECTED key reopens that entry, and a preload of a LIVE key ends in ERROR.
-- A preload never takes the slot of the last LIVE hit.
-- An AHB operation waits while a lookup is under way. No other stall or bypass is needed.
+- A preload never takes the slot that the last lookup hit LIVE.
+- A directory operation over AHB waits while a lookup is under way. No other stall or bypass is
+  needed.
 - A lookup in the cycle in which its own refill completes is stale and raises nothing, and the next
   step hits. ``CLEAR_REJECTED`` on the edge of a rejected outcome leaves that entry REJECTED.
 
@@ -479,7 +483,10 @@ canonical NaN as its seed, and the result then holds NaN. The table, for ``i = 0
     84  80  77  73  70  67  64  61  58  55  52  49  46  43  41  38
     35  33  30  28  25  23  21  18  16  14  11   9   7   5   3   1
 
-The seed is within 0.85% of ``1/d``, and after the two Newton steps ``|y d - 1| < 2.5 x 2^-24``.
+The seed is within 0.85% of ``1/d``. For a pivot with ``E`` of at least 1 and a magnitude below
+about 1.99997 x 2^125 (``0x7e7fff03``), the two Newton steps give ``|y d - 1| < 2.5 x 2^-24``. A
+larger pivot with ``E = 252`` gives ``y = 0``, because the first step's result falls below
+``2^-126`` and is flushed (section Numerics). The solve never meets such a pivot.
 
 Cycle budget
 ------------
@@ -1042,7 +1049,9 @@ Timing budget
 =============
 
 Timing is closed at SS, 0.63 V and 100 C with 5% OCV, and hold also at FF. Cells are LVT first, RVT
-allowed and SLVT on at most 28% of cells. Flops and clock buffers are LVT.
+allowed and SLVT on at most 28% of cells. Flops, the buffers of the register tree and the ``BUFx2``
+delay buffers are LVT. The SRAM clock trunk, its gates, the ``BUFx6f`` of the read data trees, and
+the buffers beside far sinks and clock gates are SLVT (section SRAM clock advance).
 
 A ``clk`` stage has::
 
