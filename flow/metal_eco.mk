@@ -1,4 +1,5 @@
 # METAL-ONLY ECO
+# Not included by the Makefile. It ran at commit 659d179, where it was.
 # The layout revision goes from 0x01 to 0x02 on the kit-update ECO's final
 # database, the one that goes to the chip, with no cell added, removed or
 # moved. The patch changes copies of the RTL and the bench under build/metal,
