@@ -24,11 +24,12 @@ model-test:
 	cd model && python3 -m pytest -q tests
 
 unit:
-	mkdir -p build/fma build/ahb build/directory build/sequencer build/core build/sram
+	mkdir -p build/fma build/ahb build/directory build/sequencer build/refill build/core build/sram
 	$(MAKE) --no-print-directory -f tests/unit/fma.mk test
 	$(MAKE) --no-print-directory -f tests/unit/ahb.mk test
 	$(MAKE) --no-print-directory -f tests/unit/directory.mk test
 	$(MAKE) --no-print-directory -f tests/unit/sequencer.mk test
+	$(MAKE) --no-print-directory -f tests/unit/refill.mk test
 	$(MAKE) --no-print-directory -f tests/unit/core.mk test
 	$(MAKE) --no-print-directory -f tests/unit/sram.mk test
 

@@ -798,15 +798,15 @@ Budget
 Each macro gets its own clock gate, enabled only in the cycles of its accesses. At the measured
 access shares:
 
-=======================================  =========  ===========================================
-Lever                                    Expected   Basis
-=======================================  =========  ===========================================
-cache macro clocks, 16                   -13.9 mW   15.4 mW at 44.6% to 1.5 mW at 4.3%
-scratch macro clocks, 6                  -2.7 mW    4.8 mW at 36.9% to 2.0 mW at 15.6%
-read data registers and their trees      about -1   1,408 registers clocked only in capture cycles
-44 gates on the free-running SRAM trunk  about +0.3  estimate
-total                                    about -17  97.6 mW to about 80 mW
-=======================================  =========  ===========================================
+=======================================  ===========  ===========================================
+Lever                                    Expected     Basis
+=======================================  ===========  ===========================================
+cache macro clocks, 16                   -13.9 mW     15.4 mW at 44.6% to 1.5 mW at 4.3%
+scratch macro clocks, 6                  -2.7 mW      4.8 mW at 36.9% to 2.0 mW at 15.6%
+read data registers and their trees      about -1     1,408 registers clocked only in capture cycles
+44 gates on the free-running SRAM trunk  about +0.3   estimate
+total                                    about -17    97.6 mW to about 80 mW
+=======================================  ===========  ===========================================
 
 The margin to 82 mW is about 2 mW. Other savings (finer register gating, Vt recovery on paths with
 slack) may be added, but nothing is traded from timing or any other target.
