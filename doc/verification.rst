@@ -55,6 +55,11 @@ mutants caught, control logic              18 of 20            14
 simulation time of the twelve runs         9.7 s               40 s
 =========================================  ==================  ==========
 
+On the RTL of release 1.3 the same check catches 27 of 30 over all modules and 18 of 20 in control
+logic (sign-off's function run on commit f9393f0). The survivors there are draw numbers 2, 9 and 20
+and, in control logic, 102 and 111. They are the schedule, AHB slave and seed mutants and the two
+control logic mutants below, and the scratch mutant is not among them.
+
 One coverage point is excluded with its reason in ``signoff/eie_engine.toml``. Two branches of
 ``eie_schedule`` stay uncovered (waits for a reciprocal and for an aged pivot row), and we could
 not show them unreachable.
@@ -189,4 +194,4 @@ Weaknesses
   untested in the same way.
 - Refills checked only on sparse matrices hide lost or extra products with a zero operand, so the
   dense case is needed.
-- The mutant margin over all modules is at the bar (26 of 30).
+- The mutant margin over all modules is one above the bar (27 of 30).
