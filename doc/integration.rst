@@ -539,18 +539,14 @@ What follows is what the scripts do, read from them.
   views and reports once it is built, not from the base level's.
 
 
-Metal-only ECO level
-====================
+Metal revisions
+===============
 
-From release 1.3 the block has a third level, ``eie_engine_metal`` (``make metal-eco``, stage
-folder ``build/metal``), built from the kit-update ECO level's final database on the updated kit.
-It changes only the metal of the revision byte's two nets, so that ``ID`` reads ``0x45494502``
-(specification, section ECO readiness). Its cells, fill and every other net's wiring are the ECO
-level's, and its views are built by ``make metal-views`` into ``build/metal/views`` with the same
-names. Once release 1.3 is signed off, the chip takes this level's views. Until then it takes
-release 1.2's ECO level.
+The chip takes the kit-update ECO level's views. A metal-only ECO that moves ``ID`` to
+``0x45494502`` by the revision ties alone (specification, section ECO readiness) is kept in the
+tree outside the build and is not signed off, so no metal level is delivered.
 
-A later metal fix uses the same path: the change list names each pin and the net that it moves to
+A metal fix uses this path. Its change list names each pin and the net that it moves to
 (``-`` to leave it open), and the spare modules' gates and flops (``spare_ROW_COLUMN_KIND_N``)
 serve as the new logic, with their inputs taken off the module's ties. The spare flops are outside
 the scan chains and keep their clock pins tied low until a fix uses them.

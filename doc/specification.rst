@@ -1133,9 +1133,9 @@ ECO readiness
 =============
 
 A late fix reaches the block in metal alone. The layout holds a pool of spare modules, and the
-layout revision byte of ``ID`` sits on tie cells that a metal change can swap. The metal-only
-ECO level, the third level of the block, proves the path with the change that every metal
-revision carries, the revision byte from ``0x01`` to ``0x02``.
+layout revision byte of ``ID`` sits on tie cells that a metal change can swap. A metal-only ECO
+that moves the revision byte from ``0x01`` to ``0x02``, the change that every metal revision
+carries, is written for the path, but it is not part of the build and has no level in sign-off.
 
 Layout revision
 ---------------
@@ -1190,8 +1190,9 @@ pins leaves the pool out by that exact pattern.
 Metal-only ECO
 --------------
 
-The third level, ``eie_engine_metal``, starts from the kit-update ECO level's final database, the
-one that goes to the chip, and works on the updated kit. ``eco/revision_02.patch`` changes the
+The metal-only ECO starts from the kit-update ECO level's final database, the one that goes to the
+chip, and works on the updated kit. It stays outside the build and is not signed off.
+``eco/revision_02.patch`` changes the
 revision constant in a copy of the RTL and the bench's expected ``ID`` in a copy of the bench,
 and nothing else. The level has its own design description naming the copies, and the patched
 RTL is synthesized with its own configuration.
@@ -1199,4 +1200,5 @@ RTL is synthesized with its own configuration.
 The changed nets are routed in a scratch session read from DEF, with every other net held as
 special wiring, and their wiring is copied into the database. Cells, fill and every other net's
 wiring stay as they are, and a comparison of both databases' wiring lists any other net that
-moved. The level's sign-off keeps the base layers, pins, pin order and outline of its start.
+moved. Its sign-off configuration, ``signoff/eie_engine_metal.toml``, keeps the base layers, pins,
+pin order and outline of its start.
