@@ -296,6 +296,52 @@ if {$touched} {
   guide_macro_clocks $macro_master $macro_clock_reach $macro_clock_inset $macro_clock_upright
 }
 
+# M7 GUIDES
+# The global router takes one layer range for every net, so with clocks up to
+# M7 it also gives signal nets M7. An M7 guide that lies between two track
+# bands stopped route-11's second pass in track assignment (DRT-0406 on
+# net497), so such a guide moves to M5, the vertical layer below, over the
+# same gcells. The SRAM clock nets keep the guides that guide_macro_clocks
+# gave them, which the detailed router takes.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m5 [[ord::get_db_tech] findLayer M5]
+set m7_tracks [lsort -integer [[$block findTrackGrid $m7] getGridX]]
+set macro_clock_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    dict set macro_clock_nets [[[$inst findITerm clk] getNet] getName] 1
+  }
+}
+set moved_guides 0
+foreach net [$block getNets] {
+  if {[dict exists $macro_clock_nets [$net getName]]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ne "M7"} {
+      continue
+    }
+    set box [$guide getBox]
+    set covered 0
+    foreach x $m7_tracks {
+      if {$x >= [$box xMax]} {
+        break
+      }
+      if {$x >= [$box xMin]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      odb::dbGuide_create $net $m5 $m5 \
+        [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]
+      odb::dbGuide_destroy $guide
+      incr moved_guides
+    }
+  }
+}
+puts "eco: $moved_guides M7 guides between track bands moved to M5"
+
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
