@@ -2,19 +2,19 @@ name,figure,value
 eie_engine,bench_recompute_cycles,35034
 eie_engine,bench_step_latency,106
 eie_engine,bench_step_period,200
-eie_engine,cell_area_um2,11609.2
+eie_engine,cell_area_um2,11463.3
 eie_engine,core_area_um2,48502.8
 eie_engine,die_area_um2,50861.3
 eie_engine,excepted_endpoints,367
 eie_engine,exceptions,14
-eie_engine,hold_slack_ns,0.010045
+eie_engine,hold_slack_ns,0.010044
 eie_engine,max_delays_ns,1.25
 eie_engine,period_ns,1.25
-eie_engine,power_mw,79.8186
-eie_engine,setup_slack_ns,0.014928
-eie_engine,synth_cells,78143
+eie_engine,power_mw,79.6177
+eie_engine,setup_slack_ns,0.016445
+eie_engine,synth_cells,78170
 eie_engine,timed_endpoints,46806
-eie_engine,wire_length_um,766331
+eie_engine,wire_length_um,736606
 eie_engine_eco,bench_recompute_cycles,35034
 eie_engine_eco,bench_step_latency,106
 eie_engine_eco,bench_step_period,200
