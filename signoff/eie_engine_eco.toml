@@ -24,10 +24,11 @@ lib = ["build/kit/lib/*_FF_*.lib*"]
 rcx = "build/kit/rcx_patterns.rules"
 
 [frozen]
-# On route-10 (as on route-8) the repair resized _082797_ (AO21), in its second pass, and
-# legalization moved it along its row (eco_moved_cells.txt in reports/eco_2). No other cell moved.
-# Fill cells, removed before the repair and inserted again after it, match no change.
+# On route-11 the repair resized fanout2406 (BUFx5 to BUFx6f) in its first pass, and _112313_
+# (INVx1 to INVx2), fanout1521, fanout1523 and fanout1762 (BUFx6f to BUFx12f) in its second, and
+# legalization moved each of them (eco_moved_cells.txt in reports and reports/eco_2). No other
+# cell moved. Fill cells, removed before the repair and inserted again after it, match no change.
 start = "build/flow/final.odb"
 keep = ["pins", "pin_order", "outline", "logic", "placement"]
-except = ["_082797_"]
+except = ["_112313_", "fanout1521", "fanout1523", "fanout1762", "fanout2406"]
 reason = "resized by the ECO's repair and moved by legalization within their rows"
