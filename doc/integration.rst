@@ -9,12 +9,12 @@ section Floorplan) and does not change through the kit-update ECO. The block is 
 west edge toward the I/O front end, its north edge toward the netlist unit and its south edge
 toward the AHB fabric.
 
-The delivered views are those of release 1.2 (commit d405326, clean run route-10), and the figures
-below are its release runs' (release-10 for the base level, release-eco-7 for the ECO level) unless
-a row names another. Releases 1.0, 1.1 and 1.2 share the outline, the pins and the macro placement
-(``scripts/check_frozen.tcl`` compares them with release 1.0's final database). Release 1.2's LEF
-abstract is release 1.1's byte for byte on both levels. The clock arrivals and the IR drop of the
-releases differ, and a chip built on an earlier release's figures must take these instead.
+The delivered views are those of release 1.3 (commit 39014cb, clean run route-11), and the
+figures below are its release runs' (release-11 for the base level, release-eco-8 for the ECO level)
+unless a row names another. Releases 1.0 to 1.3 share the outline, the pins and the macro placement
+(``scripts/check_frozen.tcl`` compares them with release 1.0's final database). The base and ECO
+levels of release 1.3 have the same LEF abstract, byte for byte. The clock arrivals and the IR drop
+of the releases differ, and a chip built on an earlier release's figures must take these instead.
 
 
 Instantiation
@@ -117,37 +117,38 @@ the sign-off run.
      - Port registers, farthest from the mean
    * - ``clk``
      - SS
-     - 358.2 ps
-     - 38.2 ps (519 registers)
+     - 351.3 ps
+     - 22.6 ps (519 registers)
    * - ``clk``
      - TT
-     - 265.5 ps
-     - 23.4 ps
+     - 260.2 ps
+     - 17.4 ps
    * - ``clk``
      - FF
-     - 214.2 ps
-     - 15.1 ps
+     - 209.8 ps
+     - 15.3 ps
    * - ``hclk``
      - SS
-     - 153.8 ps
-     - 2.4 ps (79 registers)
+     - 134.2 ps
+     - 2.7 ps (79 registers)
    * - ``hclk``
      - TT
-     - 122.8 ps
-     - 2.1 ps
+     - 105.4 ps
+     - 2.4 ps
    * - ``hclk``
      - FF
-     - 105.9 ps
-     - 2.0 ps
+     - 89.8 ps
+     - 2.3 ps
 
-All of them are figures of release 1.2's base level (route-10). The clock report read them on
+All of them are figures of release 1.3's base level (route-11). The clock report read them on
 ``final.odb`` with the flow's extraction at SS and FF and with the clean run's TT parasitics, and
-sign-off's release run release-10 gave the same mean arrivals and port register spreads (its
-``port_skew`` items count 520 port registers of ``clk`` and 84 of ``hclk``). Release 1.1's mean
-``clk`` arrivals were 349.5 ps at SS and 208.1 ps at FF, and release 1.0's 408.5 and 237.8 ps, so
-a chip register timed to release 1.1 would be 9 ps off at SS and 6 ps at FF. The ECO level's own
-figures are in its section below. The SRAM clock pins are clocked ahead of the registers on a trunk
-of their own (specification, section SRAM clock advance) and do not count into the mean.
+sign-off's release run release-11 gave the same mean arrivals and port register spreads (its
+``port_skew`` items count 520 port registers of ``clk`` and 84 of ``hclk``). Release 1.2's mean
+``clk`` arrivals were 358.2 ps at SS and 214.2 ps at FF, release 1.1's 349.5 and 208.1 ps, and
+release 1.0's 408.5 and 237.8 ps, so a chip register timed to release 1.2 would be 7 ps off at SS
+and 4 ps at FF. The ECO level's own figures are in its section below. The SRAM clock pins are
+clocked ahead of the registers on a trunk of their own (specification, section SRAM clock advance)
+and do not count into the mean.
 
 
 Resets
@@ -181,9 +182,9 @@ of its clock in the table above, not from the clock pin. An input must be stable
 within its delay after the clock edge reaches the mean register, and an output is stable at the
 pin its delay before the next edge reaches the mean register. With the chip's own registers on a
 link clocked at the block's mean arrival, the chip therefore has exactly the delay below for its
-side of the path. At SS an input of the step link must arrive within ``358 + 600 = 958 ps`` of
+side of the path. At SS an input of the step link must arrive within ``351 + 600 = 951 ps`` of
 the clock edge at the ``clk`` port, and a state output is valid at the pin at most
-``1,250 + 358 - 650 = 958 ps`` after that edge (release 1.2's mean arrival of 358.2 ps, rounded).
+``1,250 + 351 - 650 = 951 ps`` after that edge (release 1.3's mean arrival of 351.3 ps, rounded).
 
 The minimum delays are 0 on every port. A chip register that launches into the block must
 therefore not be clocked earlier than the block's mean arrival by more than its own clock to
@@ -280,16 +281,16 @@ and 2.5 mW added for each of the 22 SRAMs.
      - 10.9 mV, 1.56%
      - 52%
      - the pin of ``u_scratch.g_macro[5].u_sram.macro`` at (264.6, 138.2) um; the worst
-       standard-cell terminal reads 0.93% at (229.3, 128.2) um
+       standard-cell terminal reads 0.92% at (228.9, 126.1) um
    * - ``VSS``
      - 9.1 mV, 1.30%
      - 43%
      - ``u_scratch.g_macro[3].u_sram.macro`` at (264.6, 91.9) um
 
-Both rows are figures of release-10 (release 1.2's base level), with 79.8 mW in all at the typical
+Both rows are figures of release-11 (release 1.3's base level), with 79.6 mW in all at the typical
 corner, or about 114 mA on each rail. The ECO level read 1.56% and 1.30% at the same points
-(release-eco-7). Release 1.1's VDD drop was 2.58%, on a rail under the north macro row that the
-grid fed only from the channels between the macros; the grid reaches those rows since release 1.2
+(release-eco-8). Release 1.1's VDD drop was 2.58%, on a rail under the north macro row that the
+grid fed only from the channels between the macros. Since release 1.2 the grid reaches those rows
 (run record Power grid at the macro rows). The chip's drop from its supply down to the block's M9 pins adds to the block's own, so the
 chip budget for that path must leave room for the block's 3%.
 
@@ -426,8 +427,9 @@ loaded, because with more than one loaded the fast model takes the slow clock-to
 folder of its whole sign-off run into ``build/reports/NAME``. The defaults are ``base`` and
 ``build/signoff/full``. The target fails when any expected report is missing. It also writes
 ``timing_excerpts.rst`` there (``scripts/timing_excerpts.py``): for every mode and corner, the worst
-setup and hold path, the ten worst endpoints and the worst slack of each path group. Release 1.2's
-are committed as ``runs/timing_release_10_base.rst`` and ``runs/timing_release_10_eco.rst``, and
+setup and hold path, the ten worst endpoints and the worst slack of each path group. Release 1.3's
+are committed as ``runs/timing_release_11_base.rst`` and ``runs/timing_release_11_eco.rst``,
+release 1.2's as ``runs/timing_release_10_base.rst`` and ``runs/timing_release_10_eco.rst``, and
 release 1.1's as ``runs/timing_release_7_base.rst`` and ``runs/timing_release_7_eco.rst``.
 
 .. list-table::
@@ -458,10 +460,11 @@ Limits of the views
 - Static IR drop uses a fixed 2.5 mW for each SRAM, not a characterized current.
 - Sign-off's DRC deck judges a sample of the die's 532 windows of 10 um: 107 of them in each
   release run, drawn by sign-off with its default seed (the clips are ``drc/windowN.gds`` of that
-  run's folder). The 107 windows of release 1.2's base release run release-10 are listed with their
-  coordinates in ``runs/drc_windows_release_10.txt``, and release-7's (release 1.1) in
-  ``runs/drc_windows_release_7.txt`` (``scripts/drc_windows.py``, which takes each
-  clip's vias as its window); the other 425 windows were not judged. ASAP7 has no LVS deck, so LVS traced the
+  run's folder). The 107 windows of release 1.3's base release run release-11 are listed with their
+  coordinates in ``runs/drc_windows_release_11.txt``, and those of release-10 (release 1.2) and
+  release-7 (release 1.1) in ``runs/drc_windows_release_10.txt`` and
+  ``runs/drc_windows_release_7.txt``. ``scripts/drc_windows.py`` writes these lists and takes each
+  clip's vias as its window. The other 425 windows were not judged. ASAP7 has no LVS deck, so LVS traced the
   GDS's metal to the cells' pins without extracting devices.
 - The cell area behind the outline is the figure measured at RTL freeze. The outline does not change
   after it.
@@ -473,9 +476,23 @@ Floorplan.
 Differences of the ECO level
 ============================
 
-Release 1.2's ECO level was built from the base level's final database of route-10 and signed off
-(release-eco-7 at commit d405326: SIGNOFF PASS with ``--release``). Its own figures, which
+Release 1.3's ECO level was built from the base level's final database of route-11 and signed off
+(release-eco-8 at commit 39014cb: SIGNOFF PASS with ``--release``). Its own figures, which
 integration should use for this level, are:
+
+- setup slack +4.7 ps at SS, +144.2 ps at TT, +216.0 ps at FF in ``func``; hold +14.8 ps at SS,
+  +15.8 ps at TT, +10.3 ps at FF, in both modes; TNS 0;
+- mean ``clk`` arrival 357.2 ps at SS, 264.3 ps at TT, 212.9 ps at FF, and ``hclk`` 139.5, 109.7
+  and 93.5 ps (3 to 6 ps later than the base's), with the port registers at most 22.8 ps (SS),
+  17.6 ps (TT) and 15.3 ps (FF) from the ``clk`` mean and 2.8 ps from the ``hclk`` mean;
+- clock-pin slew at typical at most 29.5 ps on registers and 18.5 ps on clock gates; SRAM clock
+  pins at most 44.8 ps;
+- static IR drop 1.56% on VDD and 1.30% on VSS, 79.8 mW at the typical corner;
+- no start buffer, then 7 cells added, 217 Vt swaps and 5 cells resized (``fanout2406``,
+  ``_112313_``, ``fanout1521``, ``fanout1523`` and ``fanout1762``, all moved by legalization) over
+  two passes; 593 nets routed again; no banned cell before or after.
+
+Release 1.2's ECO level (release-eco-7 at commit d405326, built on route-10) read:
 
 - setup slack +15.1 ps at SS, +159.4 ps at TT, +232.7 ps at FF in ``func``; hold +13.1 ps at SS,
   +11.9 ps at TT, +10.1 ps at FF, in both modes; TNS 0;

@@ -527,6 +527,38 @@ gives cells and macros together.
      - 0
      - trial-2 SIGNOFF PASS, 29 passed, record 18 of 18; 79.86 mW; own checks and clock report
        pass; not a release candidate
+   * - route-11, signoff-11, signoff-eco-8
+     - clean run of f9393f0 (``make -j2 signoff``, both levels, every own check); the base level's
+       routed repair stopped in pass 2 on DRT-0406, and the run went on at 3759a1e in the same
+       build from that stage; both levels SIGNOFF FAIL on record only (wire length 3.9% below
+       route-10's), the ECO level's frozen check passing with five excepted cells; every own
+       check passes on both levels; two repair passes on each level
+     - +16.4 ps (+4.7 ps ECO)
+     - 0
+     - +10.0 ps (FF; +10.3 ps FF ECO)
+     - 0
+     - 0
+     - 11,463 um2, 54.59% at placement; 79.6 mW (79.8 ECO); port registers of ``clk``
+       22.6 ps; read data margin at SS +33.1 ps
+   * - m7-trial-1
+     - one route round of the routed repair (4 threads) on a copy of route-11's pass 2 database
+       with 3759a1e's M7 guide move
+     -
+     -
+     -
+     -
+     - 0
+     - ``net497``'s guide moved to M5; track assignment passed, 0 markers after three iterations
+   * - record-11, release-11, release-11b, record-eco-8, release-eco-8
+     - sign-off runs on route-11's build: ``--record`` at 3759a1e (base) and 3ea2800 (ECO),
+       ``--release`` at 586a95e (base, release-11) and at 39014cb (both levels)
+     - as route-11
+     - 0
+     - as route-11
+     - 0
+     - 0
+     - all six SIGNOFF PASS; release-11b 29 passed and release-eco-8 30 passed, nothing open:
+       release 1.3 is 39014cb
 
 Records
 =======
@@ -604,3 +636,10 @@ Records
   that sign-off takes the pool, spare-trial-1 with its aborted routed repair, trial-1's sign-off,
   metal-trial-1, and the picture ``eco_ready.png`` with the spare modules framed in magenta and the
   revision pairs in white.
+- ``signoff_11.rst``: route-11, the clean run of release 1.3, the fill intake mend and its unit
+  bench, the M7 guides of the routed repair, the sign-off, record and release runs on both levels,
+  the placed area by kind, the timing, clock, power and IR figures, the pictures
+  ``signoff_11.png`` and ``signoff_11_spares.png`` (spare modules framed in magenta, revision
+  pairs in white), the timing excerpts ``timing_release_11_base.rst`` and
+  ``timing_release_11_eco.rst``, and the DRC windows of release-11 in
+  ``drc_windows_release_11.txt``.
